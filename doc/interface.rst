@@ -35,14 +35,14 @@ The sixteen streams are AXI4-Stream interfaces of 128 data bits. Each has the si
 ``tdata[127:0]``, ``tkeep[15:0]``, ``tlast``, ``tuser``, ``tvalid`` and ``tready``, with the
 prefix given below (for example ``trn_rx0_tdata``).
 
-========================= ===== ============= ==================== =====================
-prefix                    dir   format        pipe                 edge
-========================= ===== ============= ==================== =====================
-``trn_rx0_`` to ``trn_rx3_`` in    wire          ``u_rx0`` to ``u_rx3`` west
-``dma_rx0_`` to ``dma_rx3_`` out   memory        ``u_rx0`` to ``u_rx3`` east
-``dma_tx0_`` to ``dma_tx3_`` in    memory        ``u_tx0`` to ``u_tx3`` east
-``trn_tx0_`` to ``trn_tx3_`` out   wire          ``u_tx0`` to ``u_tx3`` west
-========================= ===== ============= ==================== =====================
+============================== ===== ======== ========================== =====
+prefix                         dir   format   pipe                       edge
+============================== ===== ======== ========================== =====
+``trn_rx0_`` to ``trn_rx3_``   in    wire     ``u_rx0`` to ``u_rx3``     west
+``dma_rx0_`` to ``dma_rx3_``   out   memory   ``u_rx0`` to ``u_rx3``     east
+``dma_tx0_`` to ``dma_tx3_``   in    memory   ``u_tx0`` to ``u_tx3``     east
+``trn_tx0_`` to ``trn_tx3_``   out   wire     ``u_tx0`` to ``u_tx3``     west
+============================== ===== ======== ========================== =====
 
 Input streams carry a 64-bit ``tuser`` and output streams a 32-bit ``tuser``.
 
@@ -68,7 +68,9 @@ whose ``tkeep`` bit is zero are zero.
 
 A stream's ``tvalid`` and ``tready`` follow AXI4-Stream: a beat moves in a cycle in which
 both are high, and a source holds its beat until it moves. ``tready`` of every input
-stream is low while the core domain is in reset.
+stream and ``tvalid`` of every output stream are low while the core domain is in reset.
+Every packet of a flow names the same key, and a key must not be written while a flow
+that uses it is in progress.
 
 Input ``tuser`` (first beat)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -87,20 +89,23 @@ bits     field        meaning
 Output ``tuser`` (last beat)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======== ============== ================================================================
-bits     field          meaning
-======== ============== ================================================================
-7:0      context        context index of the packet
-15:8     key            key index of the packet
-16       guard_error    an input PI completed in this packet had a guard mismatch
-17       app_error      an input PI completed in this packet had an application tag
-                        mismatch
-18       ref_error      an input PI completed in this packet had a reference tag mismatch
-19       key_invalid    the key entry was not valid, and the packet passed unchanged
-20       context_invalid the context was not valid and ``flow_start`` was clear, and the
-                        packet passed unchanged. Bits 19 and 20 are reported independently.
-31:21    reserved       zero
-======== ============== ================================================================
+======== ================ ==============================================================
+bits     field            meaning
+======== ================ ==============================================================
+7:0      context          context index of the packet
+15:8     key              key index of the packet
+16       guard_error      an input PI completed in this packet had a guard mismatch
+17       app_error        an input PI completed in this packet had an application tag
+                          mismatch
+18       ref_error        an input PI completed in this packet had a reference tag
+                          mismatch
+19       key_invalid      the key entry was not valid, and the packet passed unchanged
+20       context_invalid  the context was not valid and ``flow_start`` was clear, and the
+                          packet passed unchanged
+31:21    reserved         zero
+======== ================ ==============================================================
+
+Bits 19 and 20 are reported independently of each other.
 
 Formats
 -------
@@ -316,7 +321,12 @@ core reset alone                             every pipe is flushed, context vali
 ============================================ ============================================
 
 BIST writes patterns into every word of every SRAM and leaves every word zero, so every key
-entry is invalid after it and must be written before pipes are enabled.
+entry is invalid after it and must be written before pipes are enabled. A core reset during
+BIST stops it and leaves the SRAMs partly written, so every key must then be written again.
+
+KEY_DATA0 to KEY_DATA3 and SCRATCH are cleared by the APB reset. An access that an APB reset
+cuts short may still take effect in the core domain. Each reset must be held for at least
+four cycles of its own clock, with the clock running.
 
 Partition ports (``pie_pipe``)
 ------------------------------
@@ -332,7 +342,8 @@ in_tkeep         in    16
 in_tlast         in    1
 in_tuser         in    64
 in_tvalid        in    1
-in_tready        out   1       registered. Up to two beats can be accepted after it falls.
+in_tready        out   1       registered. The top may hand over up to two more beats
+                               after it falls at the pin, and the partition accepts them.
 out_tdata        out   128     output stream, from the egress output register
 out_tkeep        out   16
 out_tlast        out   1
@@ -342,7 +353,8 @@ out_tready       in    1       from the top slice's ready register, straight int
                                of the egress output register
 desc_req_valid   out   1       one-cycle pulse, at most one request outstanding
 desc_req_key     out   8       key index
-desc_rsp_valid   in    1       one-cycle pulse with the entry, a fixed time after the request
+desc_rsp_valid   in    1       one-cycle pulse with the entry, 5 cycles after the request
+                               without contention and up to 9 with it
 desc_rsp_data    in    128     key entry
 err_event        out   4       one-cycle pulse per packet: [0] guard, [1] application tag,
                                [2] reference tag, [3] passed unchanged

@@ -1,0 +1,207 @@
+Phalarope-PIE integration
+=========================
+
+Phalarope-PIE is delivered as one hard block, ``pie_top``, of 200.016 x 568.512 um in
+ASAP7. It converts T10 protection information for a 400 GbE RDMA NIC on sixteen 128-bit
+AXI4-Stream interfaces and is programmed through a 32-bit APB4 port. The block routes its
+signals on M1 to M7 and carries its own power mesh on M8 and M9, fed from bumps placed over
+it. The ports, formats, registers and the outcome of requests that meet are given in the
+interface document. The floorplan behind the numbers below is derived in the plan.
+
+Pins and edges
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 12 32
+
+   * - ports
+     - edge
+     - layers
+     - delay left to the chip
+   * - ``trn_rx0_*`` to ``trn_rx3_*`` (in), ``trn_tx0_*`` to ``trn_tx3_*`` (out)
+     - west
+     - M4, M6
+     - 0.4 ns in and out
+   * - ``dma_tx0_*`` to ``dma_tx3_*`` (in), ``dma_rx0_*`` to ``dma_rx3_*`` (out)
+     - east
+     - M4, M6
+     - 0.5 ns in and out
+   * - ``apb_*``
+     - south
+     - M5
+     - 4.5 ns in and out
+   * - ``pclk``, ``presetn``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[4:0]``,
+       ``scan_out[4:0]``
+     - south
+     - M5
+     - none
+   * - ``clk``
+     - west
+     - M4, M6
+     - none
+
+The delays count from the mean clock arrival at the block's port registers, and the block's
+timing model includes its clock insertion delay. The north edge has no pins.
+
+West and east pins sit on slots of 0.192 um, alternating between M4 and M6. Each stream's
+pins are spread along its edge around the mouth of the passage through which the stream
+crosses its column, over about 40 um for one stream and about 75 um for two.
+
+=============== ============ ==================================== ====================================
+passage         y (um)       west edge                            east edge
+=============== ============ ==================================== ====================================
+south margin    0 to 12.096  ``trn_rx0`` in                       ``dma_tx0`` in
+channel 1       146.016      ``trn_tx0`` out, ``trn_rx1`` in      ``dma_rx0`` out, ``dma_tx1`` in
+channel 2       284.256      ``trn_tx1`` out, ``trn_rx2`` in,     ``dma_rx1`` out, ``dma_tx2`` in
+                             ``clk``
+channel 3       422.496      ``trn_tx2`` out, ``trn_rx3`` in      ``dma_rx2`` out, ``dma_tx3`` in
+north margin    556.416 to   ``trn_tx3`` out                      ``dma_rx3`` out
+                568.512
+=============== ============ ==================================== ====================================
+
+The south-edge pins lie below the spine, between x = 73.008 and 127.008 um.
+
+Clocks
+------
+
+========== =========== ====================================================================
+clock      frequency   requirement
+========== =========== ====================================================================
+``clk``    1.0 GHz     core clock. It must run while ``rst_n`` is asserted.
+``pclk``   100 MHz     APB clock, asynchronous to ``clk`` with no phase relation needed.
+                       It must run while ``presetn`` is asserted.
+shift      100 MHz     both ``clk`` and ``pclk`` during scan shift, from the tester
+========== =========== ====================================================================
+
+The only paths between the two clocks pass through the block's own synchronizers, and the
+chip needs no constraint between them beyond declaring them asynchronous.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and either can be asserted alone at any
+time. A reset is asserted asynchronously and released synchronously inside the block. It
+must stay asserted for at least four cycles of its clock, with the clock running, because
+the block's registers reset synchronously.
+
+============ =================================================================================
+reset        effect
+============ =================================================================================
+``rst_n``    flushes every pipe, clears the context valid bits, the error counters, CTRL and
+             the BIST status, and keeps the key table. Input streams give ``tready`` low and
+             output streams give ``tvalid`` low until it is released. Core-register accesses
+             wait and are then answered with ``apb_pslverr``.
+``presetn``  returns the APB side to idle and clears SCRATCH and KEY_DATA0 to KEY_DATA3.
+             Traffic, keys and core registers are kept. ``apb_pready`` stays low until it is
+             released.
+============ =================================================================================
+
+Test
+----
+
+The block is full scan, and each chain lies in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - port
+     - use
+   * - ``scan_en``
+     - 1 during shift. It also opens the clock gates.
+   * - ``test_mode``
+     - 1 in test. The reset synchronizers are bypassed, and ``rst_n`` and ``presetn``
+       reset their domains directly, so the tester must hold them inactive during shift.
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - core-domain chains on ``clk``, about 11,500 flip-flops each at the planned sizes.
+       Each runs through the top's own flip-flops and then one chain of each partition.
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - the APB-domain chain on ``pclk``
+
+The SRAMs are tested by the block's march C- BIST, started over APB:
+
+#. Disable all pipes (CTRL = 0) and wait until STATUS shows no pipe busy.
+#. Write 1 to BIST_CTRL.
+#. Poll BIST_STATUS until bit 1 (done) is set. The test takes about 5,120 core cycles.
+#. Read BIST_STATUS bit 3 (pass) and BIST_FAIL for the failing macros.
+
+A start that is refused sets BIST_STATUS bit 2 and runs nothing. BIST leaves all SRAM words
+zero, which makes all keys invalid.
+
+Power
+-----
+
+The block has one supply, VDD, and ground, VSS. Its M8 and M9 mesh is fed from bumps at a
+50 um pitch on each rail, in four columns at x = 25, 75, 125 and 175 um. Along each column
+the rails alternate every 25 um:
+
+========= ========================================== ========
+rail      bump sites (um)                            count
+========= ========================================== ========
+VDD       x as above, y = 25 + 50j for j = 0 to 10   44
+VSS       x as above, y = 50 + 50j for j = 0 to 10   44
+========= ========================================== ========
+
+The chip's bump map must place a bump of the right rail on each of these sites. They are the
+sources of the block's IR analysis.
+
+The static IR drop of the block is at most 3% per rail at 1.25 times its full-load power,
+which is 2.4% at full load. The block's partitions take 0.5% of it and the top level 1.9%,
+measured from the bump sites. The chip's package and bump drop are outside this budget.
+
+The SRAM models of the kit carry no power data. The IR analysis assumes 5 mW for each of the
+16 ``fakeram_256x64`` and 8 mW for each of the 2 ``fakeram_256x128``, 96 mW in all, and
+figures that rest on these values are estimates.
+
+Programming
+-----------
+
+After power-up:
+
+#. Release ``presetn`` and ``rst_n``.
+#. Read ID. It returns 0x5049_4501.
+#. Run BIST if it is wanted, as in section Test. BIST destroys the keys, and it must come
+   before they are written.
+#. For each key index in use, write KEY_DATA0 to KEY_DATA3 and then the index to KEY_WRITE.
+   A KEY_WRITE answered with ``apb_pslverr`` must be repeated.
+#. Enable the pipes in CTRL.
+#. Start each flow with ``flow_start`` in its first packet.
+
+The error counters can be read at any time and are cleared by a write.
+
+A key write takes effect for lookups after it. A key must not be rewritten while a flow that
+uses it is in progress, and all packets of a flow must name the same key, because the flow's
+context is kept in the formats of that key. CTRL and KEY_WRITE are rejected while BIST runs.
+
+After a core reset alone, the keys are kept, the pipes are disabled and all contexts are
+invalid. Software enables the pipes again, and each flow restarts with ``flow_start``. A
+core reset that meets BIST leaves the SRAMs partly written, and all keys must then be
+written again. An access that a core reset answered with ``apb_pslverr`` must be repeated.
+A key write answered that way may already have taken effect, and the entry is then wholly
+old or wholly new.
+
+After an APB reset alone, KEY_DATA0 to KEY_DATA3 must be written again before the next key
+write. An access that the reset cut short may have taken effect, and it can be repeated
+safely.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the hand-off views into ``build/handoff/``.
+
+=========== =====================================================================
+view        content
+=========== =====================================================================
+GDS         ``pie_top`` with the eight partitions merged. The SRAMs are empty cell
+            references, since the kit's SRAM models have no layout.
+LEF         abstract of ``pie_top``: outline, pins, routing blockages on M1 to M7,
+            supply pins on M9
+Liberty     timing model of ``pie_top`` at the slow and fast corners, functional mode
+netlist     Verilog of ``pie_top`` and ``pie_pipe``, with scan chains stitched
+SPEF        extracted parasitics of ``pie_top`` and of ``pie_pipe``
+SDC         constraints of ``pie_top`` for the functional and shift modes
+=========== =====================================================================
+
+The standard cells and SRAM models are referenced from the ASAP7 kit and are not part of
+the hand-off.
