@@ -1,0 +1,1934 @@
+module pie_top_tb;
+
+    import pie_ref_model::*;
+    import pie_tb_pkg::*;
+
+    // register map
+    localparam bit [11:0] ID          = 12'h000;
+    localparam bit [11:0] SCRATCH     = 12'h004;
+    localparam bit [11:0] CTRL        = 12'h010;
+    localparam bit [11:0] STATUS      = 12'h014;
+    localparam bit [11:0] KEY_DATA0   = 12'h020;
+    localparam bit [11:0] KEY_WRITE   = 12'h030;
+    localparam bit [11:0] BIST_CTRL   = 12'h040;
+    localparam bit [11:0] BIST_STATUS = 12'h044;
+    localparam bit [11:0] BIST_FAIL   = 12'h048;
+    localparam bit [11:0] ERR_COUNT   = 12'h100;
+
+    localparam bit [31:0] ID_VALUE      = 32'h5049_4501;
+    localparam int        BIST_ACCESSES = 5120;
+
+    // fixed key indices
+    localparam int KEY_MAIN    = 1;
+    localparam int KEY_DISABLED = 200;
+    localparam int KEY_SPARE   = 9;
+    localparam int KEY_PROBE   = 20;
+    localparam int KEY_STEADY  = 21;
+
+    // clocks and resets
+
+    real  period_ns = 1.0;
+    logic clk       = 0;
+    logic pclk      = 0;
+    logic rst_n     = 0;
+    logic presetn   = 0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.0;
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    // pclk runs at 10 ns with an odd phase against clk
+    initial begin
+        #3.37;
+        forever #5.0 pclk = ~pclk;
+    end
+
+    // stream index 0 to 3 for receive pipes, 4 to 7 for transmit pipes
+
+    logic [7:0][127:0] in_tdata   = '0;
+    logic [7:0][15:0]  in_tkeep   = '0;
+    logic [7:0]        in_tlast   = '0;
+    logic [7:0][63:0]  in_tuser   = '0;
+    logic [7:0]        in_tvalid  = '0;
+    wire  [7:0]        in_tready;
+    wire  [7:0][127:0] out_tdata;
+    wire  [7:0][15:0]  out_tkeep;
+    wire  [7:0]        out_tlast;
+    wire  [7:0][31:0]  out_tuser;
+    wire  [7:0]        out_tvalid;
+    logic [7:0]        out_tready = '1;
+
+    logic [11:0] apb_paddr   = '0;
+    logic        apb_psel    = 0;
+    logic        apb_penable = 0;
+    logic        apb_pwrite  = 0;
+    logic [31:0] apb_pwdata  = '0;
+    logic [3:0]  apb_pstrb   = '0;
+    logic [2:0]  apb_pprot   = '0;
+    wire  [31:0] apb_prdata;
+    wire         apb_pready;
+    wire         apb_pslverr;
+
+    logic        scan_en   = 0;
+    logic        test_mode = 0;
+    logic [4:0]  scan_in   = '0;
+    wire  [4:0]  scan_out;
+
+    pie_top dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .pclk           (pclk),
+        .presetn        (presetn),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .apb_paddr      (apb_paddr),
+        .apb_psel       (apb_psel),
+        .apb_penable    (apb_penable),
+        .apb_pwrite     (apb_pwrite),
+        .apb_pwdata     (apb_pwdata),
+        .apb_pstrb      (apb_pstrb),
+        .apb_pprot      (apb_pprot),
+        .apb_prdata     (apb_prdata),
+        .apb_pready     (apb_pready),
+        .apb_pslverr    (apb_pslverr),
+        .trn_rx0_tdata  (in_tdata[0]),
+        .trn_rx0_tkeep  (in_tkeep[0]),
+        .trn_rx0_tlast  (in_tlast[0]),
+        .trn_rx0_tuser  (in_tuser[0]),
+        .trn_rx0_tvalid (in_tvalid[0]),
+        .trn_rx0_tready (in_tready[0]),
+        .dma_rx0_tdata  (out_tdata[0]),
+        .dma_rx0_tkeep  (out_tkeep[0]),
+        .dma_rx0_tlast  (out_tlast[0]),
+        .dma_rx0_tuser  (out_tuser[0]),
+        .dma_rx0_tvalid (out_tvalid[0]),
+        .dma_rx0_tready (out_tready[0]),
+        .trn_rx1_tdata  (in_tdata[1]),
+        .trn_rx1_tkeep  (in_tkeep[1]),
+        .trn_rx1_tlast  (in_tlast[1]),
+        .trn_rx1_tuser  (in_tuser[1]),
+        .trn_rx1_tvalid (in_tvalid[1]),
+        .trn_rx1_tready (in_tready[1]),
+        .dma_rx1_tdata  (out_tdata[1]),
+        .dma_rx1_tkeep  (out_tkeep[1]),
+        .dma_rx1_tlast  (out_tlast[1]),
+        .dma_rx1_tuser  (out_tuser[1]),
+        .dma_rx1_tvalid (out_tvalid[1]),
+        .dma_rx1_tready (out_tready[1]),
+        .trn_rx2_tdata  (in_tdata[2]),
+        .trn_rx2_tkeep  (in_tkeep[2]),
+        .trn_rx2_tlast  (in_tlast[2]),
+        .trn_rx2_tuser  (in_tuser[2]),
+        .trn_rx2_tvalid (in_tvalid[2]),
+        .trn_rx2_tready (in_tready[2]),
+        .dma_rx2_tdata  (out_tdata[2]),
+        .dma_rx2_tkeep  (out_tkeep[2]),
+        .dma_rx2_tlast  (out_tlast[2]),
+        .dma_rx2_tuser  (out_tuser[2]),
+        .dma_rx2_tvalid (out_tvalid[2]),
+        .dma_rx2_tready (out_tready[2]),
+        .trn_rx3_tdata  (in_tdata[3]),
+        .trn_rx3_tkeep  (in_tkeep[3]),
+        .trn_rx3_tlast  (in_tlast[3]),
+        .trn_rx3_tuser  (in_tuser[3]),
+        .trn_rx3_tvalid (in_tvalid[3]),
+        .trn_rx3_tready (in_tready[3]),
+        .dma_rx3_tdata  (out_tdata[3]),
+        .dma_rx3_tkeep  (out_tkeep[3]),
+        .dma_rx3_tlast  (out_tlast[3]),
+        .dma_rx3_tuser  (out_tuser[3]),
+        .dma_rx3_tvalid (out_tvalid[3]),
+        .dma_rx3_tready (out_tready[3]),
+        .dma_tx0_tdata  (in_tdata[4]),
+        .dma_tx0_tkeep  (in_tkeep[4]),
+        .dma_tx0_tlast  (in_tlast[4]),
+        .dma_tx0_tuser  (in_tuser[4]),
+        .dma_tx0_tvalid (in_tvalid[4]),
+        .dma_tx0_tready (in_tready[4]),
+        .trn_tx0_tdata  (out_tdata[4]),
+        .trn_tx0_tkeep  (out_tkeep[4]),
+        .trn_tx0_tlast  (out_tlast[4]),
+        .trn_tx0_tuser  (out_tuser[4]),
+        .trn_tx0_tvalid (out_tvalid[4]),
+        .trn_tx0_tready (out_tready[4]),
+        .dma_tx1_tdata  (in_tdata[5]),
+        .dma_tx1_tkeep  (in_tkeep[5]),
+        .dma_tx1_tlast  (in_tlast[5]),
+        .dma_tx1_tuser  (in_tuser[5]),
+        .dma_tx1_tvalid (in_tvalid[5]),
+        .dma_tx1_tready (in_tready[5]),
+        .trn_tx1_tdata  (out_tdata[5]),
+        .trn_tx1_tkeep  (out_tkeep[5]),
+        .trn_tx1_tlast  (out_tlast[5]),
+        .trn_tx1_tuser  (out_tuser[5]),
+        .trn_tx1_tvalid (out_tvalid[5]),
+        .trn_tx1_tready (out_tready[5]),
+        .dma_tx2_tdata  (in_tdata[6]),
+        .dma_tx2_tkeep  (in_tkeep[6]),
+        .dma_tx2_tlast  (in_tlast[6]),
+        .dma_tx2_tuser  (in_tuser[6]),
+        .dma_tx2_tvalid (in_tvalid[6]),
+        .dma_tx2_tready (in_tready[6]),
+        .trn_tx2_tdata  (out_tdata[6]),
+        .trn_tx2_tkeep  (out_tkeep[6]),
+        .trn_tx2_tlast  (out_tlast[6]),
+        .trn_tx2_tuser  (out_tuser[6]),
+        .trn_tx2_tvalid (out_tvalid[6]),
+        .trn_tx2_tready (out_tready[6]),
+        .dma_tx3_tdata  (in_tdata[7]),
+        .dma_tx3_tkeep  (in_tkeep[7]),
+        .dma_tx3_tlast  (in_tlast[7]),
+        .dma_tx3_tuser  (in_tuser[7]),
+        .dma_tx3_tvalid (in_tvalid[7]),
+        .dma_tx3_tready (in_tready[7]),
+        .trn_tx3_tdata  (out_tdata[7]),
+        .trn_tx3_tkeep  (out_tkeep[7]),
+        .trn_tx3_tlast  (out_tlast[7]),
+        .trn_tx3_tuser  (out_tuser[7]),
+        .trn_tx3_tvalid (out_tvalid[7]),
+        .trn_tx3_tready (out_tready[7])
+    );
+
+    // bench state
+
+    random           rng;
+    pipe_model       models[8];
+    key_t            key_table[256];
+    bit              key_known[256] = '{default: 0};
+    longint          cycle = 0;
+    int              errors = 0;
+    string           test_name;
+    longint          watchdog_ns = 0;
+    int              serial = 0;
+
+    input_packet     send_queue[8][$];
+    input_packet     current_input[8];
+    int              beat_index[8] = '{default: 0};
+    expected_packet  expect_queue[8][$];
+    expected_packet  expect_current[8];
+    int              expect_offset[8] = '{default: 0};
+    int              expect_alive[8] = '{default: 0};
+    int              gap_percent[8] = '{default: 0};
+    int              drop_percent[8] = '{default: 0};
+    int              stall_percent[8] = '{default: 0};
+    int              stall_left[8] = '{default: 0};
+    bit              ready_hold[8] = '{default: 0};
+
+    bit              held_valid[8] = '{default: 0};
+    bit [127:0]      held_data[8] = '{default: 0};
+    bit [15:0]       held_keep[8] = '{default: 0};
+    bit              held_last[8] = '{default: 0};
+    bit [31:0]       held_user[8] = '{default: 0};
+
+    bit              powered = 0;
+    int              core_reset_cycles = 0;
+    int              flush_countdown = 0;
+    int              reset_quiet = 0;
+    bit              reset_port_reported = 0;
+
+    // expected sram accesses
+    longint          key_writes = 0;
+    longint          key_reads[2] = '{default: 0};
+    longint          bist_runs = 0;
+    longint          context_reads[8] = '{default: 0};
+    longint          context_writes[8] = '{default: 0};
+    longint unsigned enable_base[string];
+    string           sram_path[18];
+
+    // throughput window
+    bit              window_open = 0;
+    longint          window_bytes[2] = '{default: 0};
+
+    // key copy activity, sampled after each edge
+    longint unsigned key_enable_seen[2] = '{default: 0};
+    longint unsigned key_write_seen[2] = '{default: 0};
+    longint          key_read_log[2][$];
+    longint          key_write_log[$];
+
+    // reporting
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 30)
+            $display("ERROR at %0t ps: %s", $time, message);
+    endfunction
+
+    function automatic int min_int(int a, int b);
+        return a < b ? a : b;
+    endfunction
+
+    // expected packets
+
+    function automatic expected_packet expect_packet(input_packet packet, conversion result);
+        expected_packet expected = new();
+        expected.pipe   = packet.pipe;
+        expected.serial = packet.serial;
+        expected.alternatives.push_back(result);
+        return expected;
+    endfunction
+
+    function automatic void queue_packet(input_packet packet, expected_packet expected);
+        packet.expected = expected;
+        send_queue[packet.pipe].push_back(packet);
+        expect_queue[packet.pipe].push_back(expected);
+    endfunction
+
+    function automatic key_t lookup_key(input_packet packet);
+        int index = packet.key_index();
+        if (!key_known[index])
+            fail($sformatf("bench: key %0d used before it was written", index));
+        return key_table[index];
+    endfunction
+
+    function automatic expected_packet send(input_packet packet);
+        conversion      result;
+        expected_packet expected;
+        packet.serial = serial++;
+        result        = models[packet.pipe].convert(lookup_key(packet), packet.tuser, packet.bytes);
+        packet.context_read = result.context_read;
+        packet.write_back   = result.write_back;
+        expected = expect_packet(packet, result);
+        queue_packet(packet, expected);
+        return expected;
+    endfunction
+
+    // both key versions lead to the same model state for a one-packet flow without checks
+    function automatic expected_packet send_either(input_packet packet, key_t first, key_t second);
+        conversion      result;
+        expected_packet expected;
+        packet.serial = serial++;
+        result        = models[packet.pipe].convert(first, packet.tuser, packet.bytes);
+        expected      = expect_packet(packet, result);
+        result        = models[packet.pipe].convert(second, packet.tuser, packet.bytes);
+        expected.alternatives.push_back(result);
+        packet.context_read = 0;
+        packet.write_back   = 0;
+        queue_packet(packet, expected);
+        return expected;
+    endfunction
+
+    function automatic string compare_beat(conversion expected, int offset, bit [127:0] data,
+                                           bit [15:0] keep, bit last, bit [31:0] user);
+        int         total       = expected.data.size();
+        int         count       = total - offset;
+        bit         expect_last = offset + 16 >= total;
+        bit [15:0]  expect_keep;
+        bit [127:0] expect_data = '0;
+        bit [31:0]  expect_user;
+        if (count > 16)
+            count = 16;
+        if (count < 0)
+            count = 0;
+        expect_keep = (count == 16) ? 16'hFFFF : 16'((17'h1 << count) - 1);
+        for (int i = 0; i < count; i++)
+            expect_data[8 * i +: 8] = expected.data[offset + i];
+        expect_user = expect_last ? expected.tuser : 32'h0;
+        if (keep !== expect_keep)
+            return $sformatf("tkeep %h, expected %h", keep, expect_keep);
+        if (last !== expect_last)
+            return $sformatf("tlast %b, expected %b", last, expect_last);
+        if (data !== expect_data)
+            return $sformatf("tdata %h, expected %h", data, expect_data);
+        if (user !== expect_user)
+            return $sformatf("tuser %h, expected %h", user, expect_user);
+        return "";
+    endfunction
+
+    // monitors and drivers, all in one process at the rising edge
+
+    task automatic check_beat(int p);
+        expected_packet expected;
+        conversion      reference;
+        string          problem;
+        string          first_problem = "";
+        bit [127:0]     data          = out_tdata[p];
+        bit [15:0]      keep          = out_tkeep[p];
+        bit             last          = out_tlast[p];
+        bit [31:0]      user          = out_tuser[p];
+        int             offset;
+
+        if (expect_current[p] == null) begin
+            if (expect_queue[p].size() == 0) begin
+                fail($sformatf("%s: output beat with no packet expected (tkeep %h tlast %b tuser %h)",
+                               pipe_name(p), keep, last, user));
+                return;
+            end
+            expect_current[p]                 = expect_queue[p].pop_front();
+            expect_current[p].first_out_cycle = cycle;
+            expect_offset[p]                  = 0;
+            expect_alive[p]                   = (1 << expect_current[p].alternatives.size()) - 1;
+        end
+        expected = expect_current[p];
+        offset   = expect_offset[p];
+
+        if (expect_alive[p] != 0) begin
+            for (int a = 0; a < expected.alternatives.size(); a++) begin
+                if (expect_alive[p][a]) begin
+                    problem = compare_beat(expected.alternatives[a], offset, data, keep, last, user);
+                    if (problem != "") begin
+                        expect_alive[p][a] = 0;
+                        if (first_problem == "")
+                            first_problem = problem;
+                    end
+                end
+            end
+            if (expect_alive[p] == 0)
+                fail($sformatf("%s packet %0d beat %0d of %0d: %s", pipe_name(p), expected.serial,
+                               offset / 16, (expected.output_bytes() + 15) / 16, first_problem));
+        end
+
+        reference = expected.alternatives[0];
+        for (int i = 0; i < 16; i++) begin
+            if (keep[i]) begin
+                if (expected.keep_received)
+                    expected.received.push_back(data[8 * i +: 8]);
+                if (window_open && offset + i < reference.data.size() && !reference.pi_byte[offset + i])
+                    window_bytes[p >= 4]++;
+            end
+        end
+        expect_offset[p] = offset + 16;
+
+        if (last) begin
+            for (int a = expected.alternatives.size() - 1; a >= 0; a--)
+                if (expect_alive[p][a])
+                    expected.matched = a;
+            expected.done     = 1;
+            expect_current[p] = null;
+        end
+    endtask
+
+    task automatic monitor_output(int p);
+        if (out_tvalid[p] === 1'b1 && out_tready[p])
+            check_beat(p);
+
+        // a beat that waits must stay as it is
+        if (held_valid[p] && rst_n && reset_quiet == 0) begin
+            if (out_tvalid[p] !== 1'b1)
+                fail($sformatf("%s: tvalid fell before the beat moved", pipe_name(p)));
+            else if (out_tdata[p] !== held_data[p] || out_tkeep[p] !== held_keep[p]
+                     || out_tlast[p] !== held_last[p] || out_tuser[p] !== held_user[p])
+                fail($sformatf("%s: output beat changed before it moved", pipe_name(p)));
+        end
+        held_valid[p] = out_tvalid[p] === 1'b1 && !out_tready[p];
+        held_data[p]  = out_tdata[p];
+        held_keep[p]  = out_tkeep[p];
+        held_last[p]  = out_tlast[p];
+        held_user[p]  = out_tuser[p];
+    endtask
+
+    task automatic drive_input(int p, bit abort);
+        input_packet packet = current_input[p];
+        bit          moved  = in_tvalid[p] && in_tready[p] === 1'b1;
+        int          first;
+        int          count;
+        bit [127:0]  data;
+        bit [15:0]   keep;
+        longint unsigned noise;
+
+        if (moved) begin
+            if (beat_index[p] == 0) begin
+                packet.first_accept_cycle = cycle;
+                key_reads[p >= 4]++;
+                if (packet.context_read)
+                    context_reads[p]++;
+            end
+            beat_index[p]++;
+            if (beat_index[p] == packet.beats()) begin
+                packet.last_accept_cycle = cycle;
+                packet.done              = 1;
+                if (packet.write_back)
+                    context_writes[p]++;
+                current_input[p] = null;
+            end
+        end
+
+        // a core reset drops the packet in progress and everything queued behind it
+        if (abort) begin
+            if (current_input[p] != null) begin
+                if (current_input[p].first_accept_cycle >= 0
+                    && cycle - current_input[p].first_accept_cycle < 12)
+                    fail($sformatf("bench: reset too close to the start of a packet on %s", pipe_name(p)));
+            end
+            current_input[p] = null;
+            send_queue[p].delete();
+        end
+        if (!rst_n) begin
+            in_tvalid[p] <= 0;
+            return;
+        end
+        if (in_tvalid[p] && !moved)
+            return;
+
+        if (current_input[p] == null && send_queue[p].size() > 0 && send_queue[p][0].start_cycle <= cycle) begin
+            current_input[p] = send_queue[p].pop_front();
+            beat_index[p]    = 0;
+        end
+        packet = current_input[p];
+        if (packet == null || (gap_percent[p] > 0 && rng.chance(gap_percent[p]))) begin
+            in_tvalid[p] <= 0;
+            return;
+        end
+
+        first = 16 * beat_index[p];
+        count = min_int(16, packet.bytes.size() - first);
+        keep  = '0;
+        for (int i = 0; i < 16; i++) begin
+            if (i < count) begin
+                data[8 * i +: 8] = packet.bytes[first + i];
+                keep[i]          = 1;
+            end else begin
+                data[8 * i +: 8] = rng.data_byte();
+            end
+        end
+        noise = rng.next();
+        in_tdata[p]  <= data;
+        in_tkeep[p]  <= keep;
+        in_tlast[p]  <= first + count == packet.bytes.size();
+        in_tuser[p]  <= beat_index[p] == 0 ? packet.tuser : noise;
+        in_tvalid[p] <= 1;
+    endtask
+
+    task automatic drive_ready(int p);
+        bit ready = 1;
+        if (ready_hold[p])
+            ready = 0;
+        else if (stall_left[p] > 0) begin
+            stall_left[p]--;
+            ready = 0;
+        end else if (stall_percent[p] > 0 && rng.chance(stall_percent[p])) begin
+            stall_left[p] = rng.range(4, 40);
+            ready         = 0;
+        end else if (drop_percent[p] > 0 && out_tready[p] && rng.chance(drop_percent[p]))
+            ready = 0;
+        out_tready[p] <= ready;
+    endtask
+
+    // expectations of packets caught by a core reset are dropped once the reset has acted
+    task automatic flush_pipes();
+        for (int p = 0; p < 8; p++) begin
+            expect_queue[p].delete();
+            expect_current[p] = null;
+            models[p].core_reset();
+        end
+    endtask
+
+    task automatic check_reset_abort();
+        for (int p = 0; p < 8; p++) begin
+            int pending = expect_queue[p].size() + (expect_current[p] != null);
+            int allowed = current_input[p] != null;
+            if (pending > allowed)
+                fail($sformatf("bench: reset while a finished packet drains on %s", pipe_name(p)));
+        end
+    endtask
+
+    always @(posedge clk) begin
+        bit abort;
+        abort = !rst_n && core_reset_cycles == 0;
+
+        cycle <= cycle + 1;
+        core_reset_cycles <= rst_n ? 0 : core_reset_cycles + 1;
+        if (!rst_n)
+            reset_quiet <= 8;
+        else if (reset_quiet > 0)
+            reset_quiet <= reset_quiet - 1;
+
+        if (abort) begin
+            check_reset_abort();
+            flush_countdown = 4;
+            reset_port_reported = 0;
+        end
+
+        // ports must refuse transfers while the core domain is in reset
+        if (core_reset_cycles >= 5 && !reset_port_reported) begin
+            for (int p = 0; p < 8; p++) begin
+                if (in_tready[p] !== 1'b0 || out_tvalid[p] !== 1'b0) begin
+                    fail($sformatf("%s: tready %b or tvalid %b during core reset", pipe_name(p),
+                                   in_tready[p], out_tvalid[p]));
+                    reset_port_reported = 1;
+                end
+            end
+        end
+
+        // outputs are judged once the power-on reset has acted
+        for (int p = 0; p < 8; p++) begin
+            if (powered)
+                monitor_output(p);
+            drive_input(p, abort);
+            drive_ready(p);
+        end
+
+        if (flush_countdown > 0) begin
+            flush_countdown--;
+            if (flush_countdown == 0)
+                flush_pipes();
+        end
+    end
+
+    // key copy accesses per cycle, sampled after the edge
+    always @(negedge clk) begin
+        for (int d = 0; d < 2; d++) begin
+            string           path;
+            longint unsigned enables;
+            longint unsigned writes;
+            path = sram_path[16 + d];
+            if (path != "" && pie_sram_stats_pkg::enable_cycles.exists(path)) begin
+                enables = pie_sram_stats_pkg::enable_cycles[path];
+                writes  = pie_sram_stats_pkg::write_cycles[path];
+                if (enables - key_enable_seen[d] > writes - key_write_seen[d])
+                    key_read_log[d].push_back(cycle);
+                if (d == 0 && writes != key_write_seen[d])
+                    key_write_log.push_back(cycle);
+                key_enable_seen[d] = enables;
+                key_write_seen[d]  = writes;
+            end
+        end
+    end
+
+    // apb master. The test thread posts a request and this process drives it, because Verilator
+    // runs nonblocking assignments of a task called from an initial block as blocking ones,
+    // which would race the design's flops.
+
+    bit          apb_start = 0;
+    bit          apb_finished = 0;
+    int          apb_phase = 0;
+    int          apb_waited = 0;
+    bit          request_write = 0;
+    bit [11:0]   request_address = 0;
+    bit [31:0]   request_data = 0;
+    bit [3:0]    request_strobe = 0;
+    bit [31:0]   result_data = 0;
+    bit          result_error = 0;
+    bit          result_aborted = 0;
+
+    always @(posedge pclk) begin
+        // no pready while presetn is asserted
+        if (!presetn && apb_pready !== 1'b0 && powered)
+            fail("apb_pready given while presetn is asserted");
+
+        if (!presetn) begin
+            if (apb_phase != 0) begin
+                result_aborted = 1;
+                result_error   = 0;
+                apb_finished   = 1;
+            end
+            apb_phase = 0;
+            apb_psel    <= 0;
+            apb_penable <= 0;
+        end else begin
+            case (apb_phase)
+                0: if (apb_start) begin
+                    apb_start = 0;
+                    apb_psel    <= 1;
+                    apb_penable <= 0;
+                    apb_pwrite  <= request_write;
+                    apb_paddr   <= request_address;
+                    apb_pwdata  <= request_write ? request_data : 32'(rng.next());
+                    apb_pstrb   <= request_write ? request_strobe : 4'h0;
+                    apb_pprot   <= 3'(rng.next());
+                    apb_phase   = 1;
+                end
+                1: begin
+                    apb_penable <= 1;
+                    apb_phase  = 2;
+                    apb_waited = 0;
+                end
+                default: begin
+                    if (apb_pready === 1'b1) begin
+                        result_data    = apb_prdata;
+                        result_error   = apb_pslverr;
+                        result_aborted = 0;
+                        apb_finished   = 1;
+                        apb_phase      = 0;
+                        apb_psel    <= 0;
+                        apb_penable <= 0;
+                        apb_pwrite  <= 0;
+                    end else if (++apb_waited > 5000) begin
+                        fail($sformatf("apb access to %h never completed", apb_paddr));
+                        result_data    = 0;
+                        result_error   = 1;
+                        result_aborted = 0;
+                        apb_finished   = 1;
+                        apb_phase      = 0;
+                        apb_psel    <= 0;
+                        apb_penable <= 0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    task automatic apb_access(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
+                              output bit [31:0] read_data, output bit error, output bit aborted);
+        request_write   = write;
+        request_address = address;
+        request_data    = data;
+        request_strobe  = strobe;
+        apb_finished    = 0;
+        apb_start       = 1;
+        while (!apb_finished)
+            @(negedge pclk);
+        read_data = result_data;
+        error     = result_error;
+        aborted   = result_aborted;
+    endtask
+
+    task automatic apb_write(bit [11:0] address, bit [31:0] data, bit expect_error = 0,
+                             bit [3:0] strobe = 4'hF);
+        bit [31:0] read_data;
+        bit        error;
+        bit        aborted;
+        apb_access(1, address, data, strobe, read_data, error, aborted);
+        if (error !== expect_error)
+            fail($sformatf("apb write %h to %h: pslverr %b, expected %b", data, address, error, expect_error));
+    endtask
+
+    task automatic apb_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
+        bit error;
+        bit aborted;
+        apb_access(0, address, 0, 0, data, error, aborted);
+        if (error !== expect_error)
+            fail($sformatf("apb read of %h: pslverr %b, expected %b", address, error, expect_error));
+    endtask
+
+    task automatic apb_check(bit [11:0] address, bit [31:0] expected, bit expect_error = 0);
+        bit [31:0] data;
+        apb_read(address, data, expect_error);
+        if (data !== expected)
+            fail($sformatf("apb read of %h: %h, expected %h", address, data, expected));
+    endtask
+
+    task automatic load_key_data(key_t key);
+        bit [127:0] entry = encode_key(key);
+        for (int w = 0; w < 4; w++)
+            apb_write(KEY_DATA0 + 12'(4 * w), entry[32 * w +: 32]);
+    endtask
+
+    task automatic write_key(int index, key_t key);
+        load_key_data(key);
+        apb_write(KEY_WRITE, index);
+        key_table[index] = key;
+        key_known[index] = 1;
+        key_writes++;
+    endtask
+
+    // waiting
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    function automatic bit drained();
+        for (int p = 0; p < 8; p++)
+            if (send_queue[p].size() != 0 || current_input[p] != null
+                || expect_queue[p].size() != 0 || expect_current[p] != null)
+                return 0;
+        return 1;
+    endfunction
+
+    task automatic wait_drained(int limit = 20000);
+        int waited = 0;
+        while (!drained()) begin
+            @(negedge clk);
+            waited++;
+            if (waited > limit) begin
+                for (int p = 0; p < 8; p++)
+                    if (expect_queue[p].size() != 0 || expect_current[p] != null)
+                        fail($sformatf("%s: %0d packets never came out", pipe_name(p),
+                                       expect_queue[p].size() + (expect_current[p] != null)));
+                fail("traffic did not drain");
+                for (int p = 0; p < 8; p++) begin
+                    send_queue[p].delete();
+                    current_input[p] = null;
+                    expect_queue[p].delete();
+                    expect_current[p] = null;
+                end
+                return;
+            end
+        end
+    endtask
+
+    task automatic wait_done(expected_packet expected, int limit = 5000);
+        int waited = 0;
+        while (!expected.done) begin
+            @(negedge clk);
+            waited++;
+            if (waited > limit) begin
+                fail($sformatf("%s packet %0d never came out", pipe_name(expected.pipe), expected.serial));
+                return;
+            end
+        end
+    endtask
+
+    task automatic pulse_core_reset(int low_cycles);
+        @(negedge clk);
+        rst_n = 0;
+        repeat (low_cycles) @(negedge clk);
+        rst_n = 1;
+    endtask
+
+    // sram access check
+
+    function automatic string sram_name(int index);
+        if (index < 16)
+            return $sformatf("%s.u_context.%s", pipe_name(index / 2), index % 2 ? "u_ram_hi" : "u_ram_lo");
+        return index == 16 ? "u_key_table.u_copy_rx" : "u_key_table.u_copy_tx";
+    endfunction
+
+    function automatic bit path_has(string path, string part);
+        int length = part.len();
+        for (int i = 0; i + length <= path.len(); i++)
+            if (path.substr(i, i + length - 1) == part)
+                return 1;
+        return 0;
+    endfunction
+
+    // macros are matched by their instance names along the path, as a netlist may flatten the dots
+    function automatic void find_srams();
+        string path;
+        for (int s = 0; s < 18; s++)
+            sram_path[s] = "";
+        foreach (pie_sram_stats_pkg::enable_cycles[path]) begin
+            int found = -1;
+            for (int s = 0; s < 18; s++) begin
+                bit match;
+                if (s < 16)
+                    match = path_has(path, pipe_name(s / 2)) && path_has(path, "u_context")
+                            && path_has(path, s % 2 ? "u_ram_hi" : "u_ram_lo");
+                else
+                    match = path_has(path, "u_key_table") && path_has(path, s == 16 ? "u_copy_rx" : "u_copy_tx");
+                if (match) begin
+                    if (found >= 0 || sram_path[s] != "")
+                        fail($sformatf("bench: sram path %s is ambiguous", path));
+                    found        = s;
+                    sram_path[s] = path;
+                end
+            end
+            if (found < 0)
+                fail($sformatf("bench: sram path %s matches no macro", path));
+        end
+        for (int s = 0; s < 18; s++)
+            if (sram_path[s] == "")
+                fail($sformatf("bench: no sram model found for %s", sram_name(s)));
+    endfunction
+
+    function automatic void snapshot_srams();
+        for (int s = 0; s < 18; s++)
+            if (sram_path[s] != "") begin
+                enable_base[sram_path[s]] = pie_sram_stats_pkg::enable_cycles[sram_path[s]];
+                if (s >= 16) begin
+                    key_enable_seen[s - 16] = pie_sram_stats_pkg::enable_cycles[sram_path[s]];
+                    key_write_seen[s - 16]  = pie_sram_stats_pkg::write_cycles[sram_path[s]];
+                end
+            end
+    endfunction
+
+    function automatic void check_srams();
+        for (int s = 0; s < 18; s++) begin
+            longint expected;
+            longint enables;
+            if (sram_path[s] == "")
+                continue;
+            if (s < 16)
+                expected = context_reads[s / 2] + context_writes[s / 2];
+            else
+                expected = key_writes + key_reads[s - 16];
+            expected += bist_runs * BIST_ACCESSES;
+            enables = pie_sram_stats_pkg::enable_cycles[sram_path[s]] - enable_base[sram_path[s]];
+            $display("SRAM %s enable cycles %0d access cycles %0d", sram_name(s), enables, expected);
+            if (enables != expected)
+                fail($sformatf("%s: %0d enable cycles against %0d accesses", sram_name(s), enables, expected));
+        end
+    endfunction
+
+    // error counters against the model
+
+    task automatic check_counters();
+        for (int p = 0; p < 8; p++)
+            for (int c = 0; c < 4; c++)
+                apb_check(ERR_COUNT + 12'(16 * p + 4 * c), 32'(models[p].error_count[c]));
+    endtask
+
+    // configuration
+
+    task automatic power_on();
+        rst_n   = 0;
+        presetn = 0;
+        repeat (6) @(posedge pclk);
+        powered = 1;
+        find_srams();
+        snapshot_srams();
+        @(negedge pclk);
+        presetn = 1;
+        @(negedge clk);
+        rst_n = 1;
+        wait_cycles(40);
+    endtask
+
+    task automatic set_ctrl(bit [31:0] value);
+        apb_write(CTRL, value);
+    endtask
+
+    function automatic key_t main_key();
+        return make_key(0, 1, 0, 1, 1, 1, 3'b111, 16'hBEEF, 16'hFFFF, 32'h0);
+    endfunction
+
+    // equal formats and no checks, so that a packet shows app_tag and ref_offset alone
+    function automatic key_t probe_key(int version);
+        return make_key(0, 1, 0, 0, 1, 0, 3'b000, 16'h1000 + 16'(version), 16'h00FF ^ 16'(version),
+                        32'h0101_0101 * 32'(version + 1));
+    endfunction
+
+    function automatic key_t invalid_key();
+        key_t key = main_key();
+        key.valid = 0;
+        return key;
+    endfunction
+
+    function automatic int unit_bytes(flow f);
+        format_t in_format = f.format();
+        return f.larger_block() / in_format.block_size * (in_format.block_size + (in_format.pi ? 8 : 0));
+    endfunction
+
+    function automatic flow new_flow(int pipe, int key_index, int context_index, int blocks,
+                                     bit [31:0] tag);
+        flow f = new(pipe, key_index, key_table[key_index], context_index, tag);
+        if (!key_known[key_index])
+            fail($sformatf("bench: flow on key %0d before it was written", key_index));
+        f.build(blocks, rng);
+        return f;
+    endfunction
+
+    function automatic bit [31:0] random_tag();
+        return 32'(rng.next());
+    endfunction
+
+    // back-to-back packets of one larger block each, round robin over a few flows of one pipe
+    function automatic void queue_load(int p, int packets, int key_index, int slots, int blocks);
+        flow active[$];
+        for (int s = 0; s < slots; s++)
+            active.push_back(new_flow(p, key_index, 16 * p + s, blocks, random_tag()));
+        for (int n = 0; n < packets; n++) begin
+            int s = n % slots;
+            expected_packet expected;
+            if (active[s].finished())
+                active[s] = new_flow(p, key_index, 16 * p + s, blocks, random_tag());
+            expected = send(active[s].take(unit_bytes(active[s]), rng));
+        end
+    endfunction
+
+    // random packet lengths over several flows of one pipe, in random order
+    function automatic void queue_mixed(flow flows[$], int short_percent, int longest);
+        while (1) begin
+            int open[$];
+            int pick;
+            int length;
+            expected_packet expected;
+            foreach (flows[i])
+                if (!flows[i].finished())
+                    open.push_back(i);
+            if (open.size() == 0)
+                break;
+            pick   = open[rng.below(open.size())];
+            length = rng.chance(short_percent) ? rng.range(1, 40) : rng.range(41, longest);
+            expected = send(flows[pick].take(length, rng));
+        end
+    endfunction
+
+    // figures for the power window
+    task automatic steady_window(longint start, longint stop);
+        $display("FIGURE steady_start_ns %0.1f", real'(start) * period_ns);
+        $display("FIGURE steady_end_ns %0.1f", real'(stop) * period_ns);
+    endtask
+
+    // tests
+
+    task automatic run_load(bit [7:0] pipes, int packets, int warm, int window, bit figure);
+        longint    start;
+        real       gbps[2];
+        bit [31:0] status;
+        write_key(KEY_MAIN, main_key());
+        set_ctrl(32'h0000_00FF);
+        @(negedge clk);
+        for (int p = 0; p < 8; p++)
+            if (pipes[p])
+                queue_load(p, packets, KEY_MAIN, 3, 4);
+        start = cycle;
+        wait_cycles(warm);
+        apb_read(STATUS, status);
+        if (status[7:0] !== pipes)
+            fail($sformatf("STATUS %h under load of pipes %h", status, pipes));
+        window_bytes[0] = 0;
+        window_bytes[1] = 0;
+        window_open     = 1;
+        wait_cycles(window);
+        window_open = 0;
+        for (int d = 0; d < 2; d++) begin
+            gbps[d] = real'(window_bytes[d]) * 8.0 / (real'(window) * period_ns);
+            $display("direction %s payload %0.2f Gb/s over %0d cycles", d ? "transmit" : "receive", gbps[d], window);
+        end
+        steady_window(start + warm, start + warm + window);
+        if (figure)
+            $display("FIGURE min_direction_gbps %0.2f", gbps[0] < gbps[1] ? gbps[0] : gbps[1]);
+        for (int p = 0; p < 8; p++)
+            if (pipes[p] && send_queue[p].size() == 0 && current_input[p] == null)
+                fail($sformatf("bench: %s ran out of traffic inside the window", pipe_name(p)));
+        wait_drained();
+    endtask
+
+    task automatic test_full_load();
+        run_load(8'hFF, 20, 800, 4000, 1);
+    endtask
+
+    task automatic test_partial_load();
+        run_load(8'h11, 18, 800, 3000, 0);
+    endtask
+
+    task automatic test_idle();
+        longint start;
+        write_key(KEY_MAIN, main_key());
+        set_ctrl(32'h0000_00FF);
+        wait_cycles(200);
+        start = cycle;
+        wait_cycles(3000);
+        steady_window(start, cycle);
+        apb_check(STATUS, 32'h0);
+    endtask
+
+    task automatic formats_keys(output int keys[$]);
+        key_t key;
+        keys.delete();
+        key = make_key(0, 1, 0, 1, 1, 1, 3'b111, 16'hBEEF, 16'hFFFF, 32'h0);
+        write_key(1, key);
+        keys.push_back(1);
+        key = make_key(0, 1, 0, 0, 1, 0, 3'b111, 16'h1234, 16'hFF00, 32'h10);
+        write_key(2, key);
+        keys.push_back(2);
+        key = make_key(1, 1, 1, 1, 1, 0, 3'b111, 16'h0F0F, 16'hFFFF, 32'h1000);
+        write_key(3, key);
+        keys.push_back(3);
+        key = make_key(1, 1, 0, 0, 1, 1, 3'b111, 16'hA5A5, 16'h0FF0, 32'h5);
+        write_key(4, key);
+        keys.push_back(4);
+        key = make_key(0, 0, 0, 0, 1, 0, 3'b111, 16'h4321, 16'hFFFF, 32'h0);
+        write_key(5, key);
+        keys.push_back(5);
+        key = make_key(1, 1, 1, 1, 0, 0, 3'b111, 16'h7777, 16'hFFFF, 32'h0);
+        write_key(6, key);
+        keys.push_back(6);
+        key = make_key(0, 0, 0, 1, 0, 0, 3'b000, 16'h0000, 16'h0000, 32'h0);
+        write_key(7, key);
+        keys.push_back(7);
+        key = make_key(1, 0, 0, 0, 1, 1, 3'b111, 16'h1111, 16'hFFFF, 32'hFFFF_FFF0);
+        write_key(8, key);
+        keys.push_back(8);
+        key = make_key(0, 1, 1, 0, 1, 1, 3'b111, 16'h2222, 16'hFFFF, 32'h0);
+        write_key(10, key);
+        keys.push_back(10);
+        key = make_key(0, 1, 1, 1, 1, 0, 3'b111, 16'h3333, 16'hFFFF, 32'h7);
+        write_key(11, key);
+        keys.push_back(11);
+    endtask
+
+    function automatic bit [31:0] received_tag(expected_packet expected, int pi_start);
+        if (pi_start + 8 > expected.received.size())
+            return 32'hX;
+        return {expected.received[pi_start + 4], expected.received[pi_start + 5],
+                expected.received[pi_start + 6], expected.received[pi_start + 7]};
+    endfunction
+
+    task automatic check_tags(expected_packet expected, int first_pi, int spacing, int count,
+                              bit [31:0] first_tag, string what);
+        for (int k = 0; k < count; k++) begin
+            bit [31:0] tag = received_tag(expected, first_pi + k * spacing);
+            if (tag !== first_tag + 32'(k))
+                fail($sformatf("%s: pi %0d carries tag %h, expected %h", what, k, tag, first_tag + 32'(k)));
+        end
+    endtask
+
+    task automatic test_formats();
+        int             keys[$];
+        flow            flows[8][$];
+        flow            f;
+        expected_packet tag_rx;
+        expected_packet tag_tx;
+        expected_packet wrap_rx[2];
+        expected_packet wrap_tx[2];
+
+        formats_keys(keys);
+        set_ctrl(32'h0000_00FF);
+        @(negedge clk);
+
+        // remap of memory tag 100 to wire tags 800 to 807 and back
+        f = new_flow(7, KEY_MAIN, 100, 1, 32'd100);
+        tag_tx = send(f.take(unit_bytes(f), rng));
+        tag_tx.keep_received = 1;
+        f = new_flow(3, KEY_MAIN, 100, 1, 32'd800);
+        tag_rx = send(f.take(unit_bytes(f), rng));
+        tag_rx.keep_received = 1;
+
+        // extended tag across the 32-bit wrap
+        f = new_flow(2, KEY_MAIN, 101, 2, 32'hFFFF_FFF8);
+        for (int b = 0; b < 2; b++) begin
+            wrap_rx[b] = send(f.take(unit_bytes(f), rng));
+            wrap_rx[b].keep_received = 1;
+        end
+        f = new_flow(6, KEY_MAIN, 101, 2, 32'h1FFF_FFFF);
+        for (int b = 0; b < 2; b++) begin
+            wrap_tx[b] = send(f.take(unit_bytes(f), rng));
+            wrap_tx[b].keep_received = 1;
+        end
+
+        // every key in both directions, interleaved with random packet ends
+        foreach (keys[i]) begin
+            flows[i % 4].push_back(new_flow(i % 4, keys[i], 10 + i, 2, random_tag()));
+            flows[4 + i % 4].push_back(new_flow(4 + i % 4, keys[i], 10 + i, 2, random_tag()));
+        end
+        for (int p = 0; p < 8; p++)
+            queue_mixed(flows[p], 20, 700);
+        wait_drained();
+
+        check_tags(tag_tx, 512, 520, 8, 32'd800, "transmit remap of tag 100");
+        check_tags(tag_rx, 4096, 0, 1, 32'd100, "receive remap of tags 800 to 807");
+        check_tags(wrap_rx[0], 4096, 0, 1, 32'h1FFF_FFFF, "receive wrap, first block");
+        check_tags(wrap_rx[1], 4096, 0, 1, 32'h2000_0000, "receive wrap, second block");
+        check_tags(wrap_tx[0], 512, 520, 8, 32'hFFFF_FFF8, "transmit wrap, first block");
+        check_tags(wrap_tx[1], 512, 520, 8, 32'h0000_0000, "transmit wrap, second block");
+        check_counters();
+    endtask
+
+    // cut a flow at every byte position of its pi fields, with pi-only packets between
+    task automatic queue_pi_splits(flow f, flow other);
+        int cuts[$];
+        int k        = 0;
+        foreach (f.pi_offsets[i]) begin
+            int j = i % 9;
+            int at = f.pi_offsets[i];
+            cuts.push_back(at - 200 - rng.range(0, 100));
+            cuts.push_back(at + j);
+            if (j < 8)
+                cuts.push_back(at + 8);
+        end
+        cuts.push_back(f.stream.size());
+        foreach (cuts[i]) begin
+            expected_packet expected;
+            if (cuts[i] <= f.position)
+                continue;
+            expected = send(f.take_until(cuts[i], rng));
+            k++;
+            if (k % 2 == 1 && !other.finished())
+                expected = send(other.take(rng.range(1, 48), rng));
+        end
+    endtask
+
+    function automatic int count_empty(int p);
+        int empty = 0;
+        for (int i = 0; i < expect_queue[p].size(); i++)
+            if (expect_queue[p][i].output_bytes() == 0)
+                empty++;
+        return empty;
+    endfunction
+
+    task automatic test_splits();
+        int   keys[$];
+        flow  f;
+        flow  other;
+        flow  a;
+        flow  b;
+        int   empty = 0;
+        int   flags = 0;
+        expected_packet expected;
+
+        formats_keys(keys);
+        write_key(KEY_DISABLED, invalid_key());
+        set_ctrl(32'h0000_00FF);
+        @(negedge clk);
+
+        // packet ends inside pi fields, with errors in split pi fields
+        f = new_flow(0, 1, 1, 2, random_tag());
+        f.corrupt(3, 0);
+        f.corrupt(5, 1);
+        f.corrupt(7, 2);
+        f.corrupt(11, 3);
+        f.corrupt(13, 0);
+        f.corrupt(13, 2);
+        other = new_flow(0, 2, 2, 4, random_tag());
+        queue_pi_splits(f, other);
+        f = new_flow(4, 4, 1, 2, random_tag());
+        f.corrupt(2, 2);
+        f.corrupt(6, 1);
+        f.corrupt(9, 3);
+        f.corrupt(10, 0);
+        other = new_flow(4, 1, 2, 1, random_tag());
+        queue_pi_splits(f, other);
+        f = new_flow(1, 3, 1, 2, random_tag());
+        other = new_flow(1, 10, 2, 4, random_tag());
+        queue_pi_splits(f, other);
+        f = new_flow(5, 2, 1, 16, random_tag());
+        other = new_flow(5, 5, 2, 8, random_tag());
+        queue_pi_splits(f, other);
+        for (int p = 0; p < 8; p++)
+            empty += count_empty(p);
+        for (int i = 0; i < expect_queue[0].size(); i++)
+            flags |= expect_queue[0][i].alternatives[0].tuser[18:16];
+        if (empty == 0 || flags != 3'b111)
+            fail("bench: split run has no pi-only packet or misses an error class");
+
+        // two flows back to back, ending at different offsets, then each resumed
+        a = new_flow(2, 2, 5, 2, random_tag());
+        b = new_flow(2, 2, 6, 2, random_tag());
+        while (!a.finished() || !b.finished()) begin
+            if (!a.finished())
+                expected = send(a.take(rng.range(1, 200), rng));
+            if (!b.finished())
+                expected = send(b.take(rng.range(1, 200), rng));
+        end
+        a = new_flow(6, 3, 5, 1, random_tag());
+        b = new_flow(6, 3, 6, 1, random_tag());
+        while (!a.finished() || !b.finished()) begin
+            if (!a.finished())
+                expected = send(a.take(rng.range(16, 900), rng));
+            if (!b.finished())
+                expected = send(b.take(rng.range(1, 900), rng));
+        end
+
+        // a, b, a with a one-beat b, also with b passed unchanged
+        for (int p = 3; p < 8; p += 4) begin
+            a = new_flow(p, KEY_MAIN, 7, 2, random_tag());
+            b = new_flow(p, 2, 8, 16, random_tag());
+            while (!a.finished()) begin
+                expected = send(a.take(rng.range(1, 300), rng));
+                case (rng.below(3))
+                    0: expected = send(b.take(rng.range(1, 16), rng));
+                    1: expected = send(raw_packet(p, KEY_DISABLED, 9, 0, 0, rng.range(1, 16), rng));
+                    default: if (!a.finished()) expected = send(a.take(rng.range(1, 64), rng));
+                endcase
+            end
+        end
+
+        wait_drained();
+        check_counters();
+    endtask
+
+    task automatic test_errors();
+        int   keys[$];
+        flow  f;
+        flow  flows[8][$];
+        bit [20:16] seen = 0;
+        expected_packet expected;
+
+        formats_keys(keys);
+        write_key(12, make_key(0, 1, 0, 1, 1, 1, 3'b000, 16'h6666, 16'hFFFF, 32'h0));
+        write_key(13, make_key(1, 1, 1, 0, 1, 0, 3'b010, 16'h5A5A, 16'hF0F0, 32'h0));
+        write_key(KEY_DISABLED, invalid_key());
+        set_ctrl(32'h0000_00FF);
+        @(negedge clk);
+
+        for (int p = 0; p < 8; p++) begin
+            bit transmit = p >= 4;
+
+            // each pi error class, the escape and pi checks switched off
+            f = new_flow(p, KEY_MAIN, 1, transmit ? 3 : 2, random_tag());
+            if (transmit) begin
+                f.corrupt(0, 0);
+                f.corrupt(1, 3);
+                f.corrupt(2, 1);
+                f.corrupt(2, 2);
+            end else begin
+                f.corrupt(1, 0);
+                f.corrupt(4, 1);
+                f.corrupt(6, 2);
+                f.corrupt(9, 3);
+                f.corrupt(12, 0);
+                f.corrupt(12, 1);
+                f.corrupt(15, 2);
+            end
+            flows[p].push_back(f);
+            f = new_flow(p, 12, 2, 1, random_tag());
+            for (int i = 0; i < f.pi_offsets.size(); i++)
+                f.corrupt(i, i % 3);
+            flows[p].push_back(f);
+            f = new_flow(p, 13, 3, 1, random_tag());
+            f.corrupt(0, 0);
+            f.corrupt(f.pi_offsets.size() - 1, 1);
+            flows[p].push_back(f);
+            queue_mixed(flows[p], 10, 1500);
+
+            // masked bits of the application tag
+            f = new_flow(p, 4, 4, 1, random_tag());
+            for (int i = 0; i < f.pi_offsets.size(); i++) begin
+                f.stream[f.pi_offsets[i] + 2] ^= 8'hF0;
+                f.stream[f.pi_offsets[i] + 3] ^= 8'h0F;
+            end
+            if (f.pi_offsets.size() > 1)
+                f.corrupt(1, 1);
+            expected = send(f.take(f.remaining(), rng));
+
+            // invalid key and invalid context, alone and together
+            expected = send(raw_packet(p, KEY_DISABLED, 20, 1, 0, rng.range(1, 100), rng));
+            expected = send(raw_packet(p, KEY_DISABLED, 21, 0, 0, rng.range(1, 100), rng));
+            expected = send(raw_packet(p, KEY_MAIN, 22, 0, 0, rng.range(1, 100), rng));
+            expected = send(raw_packet(p, KEY_MAIN, 22, 0, 1, rng.range(1, 100), rng));
+
+            // a passed packet ends its flow
+            f = new_flow(p, KEY_MAIN, 23, 1, random_tag());
+            expected = send(f.take(100, rng));
+            expected = send(raw_packet(p, KEY_DISABLED, 23, 0, 0, 20, rng));
+            expected = send(f.take(100, rng));
+            expected = send(f.take(100, rng));
+
+            // an invalid key on a valid context after another flow passes with no context read
+            f = new_flow(p, KEY_MAIN, 24, 1, random_tag());
+            expected = send(f.take(100, rng));
+            expected = send(raw_packet(p, KEY_MAIN, 25, 1, 1, 30, rng));
+            expected = send(raw_packet(p, KEY_DISABLED, 24, 0, 0, 30, rng));
+            expected = send(f.take(100, rng));
+
+            for (int i = 0; i < expect_queue[p].size(); i++)
+                seen |= expect_queue[p][i].alternatives[0].tuser[20:16];
+        end
+        if (seen != 5'b11111)
+            fail($sformatf("bench: error run reaches only flags %b", seen));
+        wait_drained();
+        check_counters();
+
+        // a write clears one counter
+        apb_write(ERR_COUNT + 12'h10 + 12'h4, 32'h1234_5678);
+        models[1].error_count[1] = 0;
+        check_counters();
+    endtask
+
+    task automatic test_backpressure();
+        int  keys[$];
+        flow flows[8][$];
+
+        formats_keys(keys);
+        set_ctrl(32'h0000_00FF);
+        @(negedge clk);
+
+        // single-cycle drops of tready on every output
+        for (int p = 0; p < 8; p++) begin
+            drop_percent[p] = 30;
+            gap_percent[p]  = 10;
+            for (int f = 0; f < 3; f++)
+                flows[p].push_back(new_flow(p, keys[(p + 3 * f) % keys.size()], f, 1, random_tag()));
+            queue_mixed(flows[p], 15, 1200);
+        end
+        wait_drained();
+
+        // long stalls push back to the inputs
+        for (int p = 0; p < 8; p++) begin
+            drop_percent[p]  = 10;
+            stall_percent[p] = 4;
+            gap_percent[p]   = 5;
+            flows[p].delete();
+            for (int f = 0; f < 2; f++)
+                flows[p].push_back(new_flow(p, keys[(p + 5 * f) % keys.size()], 4 + f, 1, random_tag()));
+            queue_mixed(flows[p], 15, 1200);
+        end
+        wait_drained();
+        for (int p = 0; p < 8; p++) begin
+            drop_percent[p]  = 0;
+            stall_percent[p] = 0;
+            gap_percent[p]   = 0;
+        end
+        check_counters();
+    endtask
+
+    // rx and tx probe packets show which version of a key both copies hold
+    task automatic probe(int index, key_t old_key, key_t new_key, output int version);
+        expected_packet expected[2];
+        for (int d = 0; d < 2; d++) begin
+            flow f = new(4 * d, index, old_key, 250, random_tag());
+            f.build(1, rng);
+            expected[d] = send_either(f.take(f.remaining(), rng), old_key, new_key);
+        end
+        wait_done(expected[0]);
+        wait_done(expected[1]);
+        version = expected[0].matched;
+        if (expected[0].matched < 0 || expected[0].matched != expected[1].matched)
+            fail($sformatf("key %0d: receive copy shows version %0d, transmit copy %0d", index,
+                           expected[0].matched, expected[1].matched));
+    endtask
+
+    task automatic reenable(bit [31:0] value);
+        bit [31:0] data;
+        bit        error;
+        bit        aborted;
+        for (int attempt = 0; attempt < 3; attempt++) begin
+            apb_access(1, CTRL, value, 4'hF, data, error, aborted);
+            if (!error)
+                return;
+        end
+        fail("CTRL write refused three times after a core reset");
+    endtask
+
+    // core reset pulses swept across a key write handshake
+    task automatic reset_sweep(int iterations);
+        key_t   current = probe_key(0);
+        int     outcomes[4] = '{default: 0};
+        int     near_write = 0;
+        int     version;
+        write_key(KEY_PROBE, current);
+        write_key(KEY_STEADY, probe_key(100));
+        set_ctrl(32'h0000_0011);
+        probe(KEY_PROBE, current, current, version);
+
+        for (int i = 0; i < iterations; i++) begin
+            key_t      fresh = probe_key(i + 1);
+            bit [31:0] data;
+            bit        error;
+            bit        aborted;
+            int        offset = i;
+            int        low    = 1 + i % 3;
+            longint    assert_cycle;
+            int        writes_before;
+            load_key_data(fresh);
+            writes_before = key_write_log.size();
+            fork
+                apb_access(1, KEY_WRITE, KEY_PROBE, 4'hF, data, error, aborted);
+                begin
+                    @(posedge apb_psel);
+                    repeat (offset) @(negedge clk);
+                    assert_cycle = cycle;
+                    pulse_core_reset(low);
+                end
+            join
+            wait_cycles(30);
+            reenable(32'h0000_0011);
+            probe(KEY_PROBE, current, fresh, version);
+            if (!error && version != 1)
+                fail($sformatf("sweep %0d: key write answered OKAY but the old key remains", i));
+            if (version == 1) begin
+                key_writes++;
+                current = fresh;
+                key_table[KEY_PROBE] = fresh;
+                for (int w = writes_before; w < key_write_log.size(); w++)
+                    if (key_write_log[w] - assert_cycle >= -1 && key_write_log[w] - assert_cycle <= 3)
+                        near_write++;
+            end
+            outcomes[2 * error + (version == 1)]++;
+        end
+        $display("reset sweep: okay and new %0d, error and old %0d, error and new %0d, write beside reset %0d",
+                 outcomes[1], outcomes[2], outcomes[3], near_write);
+        if (outcomes[1] == 0 || outcomes[2] == 0 || outcomes[3] == 0 || near_write == 0)
+            fail("bench: reset sweep missed an outcome of the handshake");
+        if (outcomes[0] != 0)
+            fail("key write answered OKAY without an effect");
+        probe(KEY_STEADY, probe_key(100), probe_key(100), version);
+    endtask
+
+    task automatic test_core_reset();
+        flow            flows[8];
+        bit [31:0]      data;
+        bit             error;
+        bit             aborted;
+        bit             waiting;
+        expected_packet expected;
+
+        write_key(KEY_MAIN, main_key());
+        write_key(2, make_key(0, 1, 0, 0, 1, 0, 3'b111, 16'h1234, 16'hFFFF, 32'h0));
+        set_ctrl(32'h0000_00FF);
+        @(negedge clk);
+
+        // long packets on every pipe, reset once each is well inside its second packet
+        for (int p = 0; p < 8; p++) begin
+            flows[p] = new_flow(p, KEY_MAIN, 40 + p, 3, random_tag());
+            expected = send(flows[p].take(unit_bytes(flows[p]), rng));
+            expected = send(flows[p].take(unit_bytes(flows[p]), rng));
+        end
+        waiting = 1;
+        for (int waited = 0; waiting && waited < 2000; waited++) begin
+            @(negedge clk);
+            waiting = 0;
+            for (int p = 0; p < 8; p++)
+                if (expect_queue[p].size() != 0 || expect_current[p] == null || current_input[p] == null
+                    || beat_index[p] < 40 || beat_index[p] > current_input[p].beats() - 40)
+                    waiting = 1;
+        end
+        if (waiting)
+            fail("bench: pipes never reached mid-packet together");
+
+        // an apb access during the reset waits for it and is then stale, and the
+        // packets queued during the reset are presented from its first cycle on
+        fork
+            pulse_core_reset(60);
+            begin
+                wait_cycles(12);
+                apb_access(1, CTRL, 32'h0000_00FF, 4'hF, data, error, aborted);
+                if (rst_n !== 1'b1 || core_reset_cycles != 0)
+                    fail("apb access to CTRL completed during the core reset");
+                if (!error)
+                    fail("CTRL write raised during a core reset was not refused");
+            end
+            begin
+                wait_cycles(10);
+                for (int p = 0; p < 8; p++) begin
+                    flow f = new_flow(p, KEY_MAIN, 50 + p, 1, random_tag());
+                    expected = send(flows[p].take(300, rng));
+                    expected = send(flows[p].take(200, rng));
+                    expected = send(f.take(f.remaining(), rng));
+                    if (expected.alternatives[0].passed)
+                        fail("bench: new flow after reset expected to pass unchanged");
+                end
+            end
+        join
+        apb_check(CTRL, 32'h0);
+        reenable(32'h0000_00FF);
+        wait_drained();
+        check_counters();
+
+        // a short pulse, then CTRL written in the first apb cycle after it
+        pulse_core_reset(2);
+        apb_access(1, CTRL, 32'h0000_0011, 4'hF, data, error, aborted);
+        apb_check(CTRL, error ? 32'h0 : 32'h0000_0011);
+
+        reset_sweep(48);
+        set_ctrl(32'h0000_00FF);
+        for (int p = 0; p < 8; p++) begin
+            flow f = new_flow(p, KEY_MAIN, 60 + p, 1, random_tag());
+            queue_mixed('{f}, 10, 900);
+        end
+        wait_drained();
+        check_counters();
+    endtask
+
+    task automatic test_apb_reset();
+        flow            flows[8][$];
+        bit [31:0]      data;
+        bit             error;
+        bit             aborted;
+        int             version;
+        key_t           old_key = probe_key(7);
+        key_t           new_key = probe_key(8);
+
+        write_key(KEY_MAIN, main_key());
+        write_key(2, make_key(0, 1, 0, 0, 1, 0, 3'b111, 16'h1234, 16'hFFFF, 32'h0));
+        write_key(KEY_PROBE, old_key);
+        apb_write(SCRATCH, 32'hCAFE_F00D);
+        set_ctrl(32'h0000_00FF);
+        @(negedge clk);
+        for (int p = 0; p < 8; p++) begin
+            for (int f = 0; f < 2; f++)
+                flows[p].push_back(new_flow(p, f ? 2 : KEY_MAIN, f, 2, random_tag()));
+            queue_mixed(flows[p], 10, 800);
+        end
+        wait_cycles(300);
+
+        // reset in the middle of a core-domain write, traffic keeps running
+        fork
+            apb_access(1, CTRL, 32'h0000_00FF, 4'hF, data, error, aborted);
+            begin
+                repeat (3) @(posedge pclk);
+                #2.3;
+                presetn = 0;
+                repeat (5) @(posedge pclk);
+                @(negedge pclk);
+                presetn = 1;
+            end
+        join
+        if (!aborted)
+            fail("bench: apb reset missed the access in flight");
+
+        // accesses from the first apb cycle after the reset
+        apb_check(SCRATCH, 32'h0);
+        apb_write(SCRATCH, 32'h1357_9BDF);
+        apb_check(SCRATCH, 32'h1357_9BDF);
+        apb_check(ID, ID_VALUE);
+        apb_check(CTRL, 32'h0000_00FF);
+
+        // a reset during a key write leaves the whole old or the whole new key in both copies
+        load_key_data(new_key);
+        fork
+            apb_access(1, KEY_WRITE, KEY_PROBE, 4'hF, data, error, aborted);
+            begin
+                @(posedge apb_psel);
+                repeat (2) @(posedge pclk);
+                #1.1;
+                presetn = 0;
+                repeat (3) @(posedge pclk);
+                @(negedge pclk);
+                presetn = 1;
+            end
+        join
+        apb_check(ID, ID_VALUE);
+        apb_check(KEY_WRITE, 32'h0, 1);
+        probe(KEY_PROBE, old_key, new_key, version);
+        if (version == 1) begin
+            key_writes++;
+            key_table[KEY_PROBE] = new_key;
+        end
+        wait_drained();
+        check_counters();
+
+        // idle reset, then a core access in the first cycle
+        @(negedge pclk);
+        presetn = 0;
+        repeat (4) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1;
+        apb_check(CTRL, 32'h0000_00FF);
+        apb_check(SCRATCH, 32'h0);
+    endtask
+
+    task automatic bist_wait(bit expect_pass);
+        bit [31:0] status;
+        int        polls = 0;
+        apb_read(BIST_STATUS, status);
+        if (status[0] !== 1'b1 || status[1] !== 1'b0)
+            fail($sformatf("BIST_STATUS %h just after an accepted start", status));
+        apb_read(STATUS, status);
+        if (status[8] !== 1'b1)
+            fail($sformatf("STATUS %h while BIST runs", status));
+
+        // writes that steer traffic are refused while BIST runs
+        apb_write(CTRL, 32'h0000_00FF, 1);
+        apb_write(KEY_WRITE, KEY_MAIN, 1);
+        apb_write(BIST_CTRL, 32'h1);
+        apb_read(BIST_STATUS, status);
+        if (status[2] !== 1'b1 || status[0] !== 1'b1)
+            fail($sformatf("BIST_STATUS %h after a start during BIST", status));
+
+        do begin
+            wait_cycles(500);
+            apb_read(BIST_STATUS, status);
+            polls++;
+        end while (status[0] && polls < 40);
+        if (status[1:0] !== 2'b10 || status[3] !== expect_pass)
+            fail($sformatf("BIST_STATUS %h at the end of BIST", status));
+        apb_check(BIST_FAIL, 32'h0);
+        apb_check(CTRL, 32'h0);
+        bist_runs++;
+        for (int k = 0; k < 256; k++) begin
+            key_table[k] = decode_key('0);
+            key_known[k] = 1;
+        end
+        for (int p = 0; p < 8; p++)
+            models[p].bist();
+    endtask
+
+    task automatic test_bist();
+        flow            f;
+        flow            open_flows[8];
+        flow            lone;
+        bit [31:0]      status;
+        expected_packet expected;
+        expected_packet lone_expected;
+
+        write_key(KEY_MAIN, main_key());
+        write_key(2, make_key(0, 1, 0, 0, 1, 0, 3'b111, 16'h1234, 16'hFFFF, 32'h0));
+        set_ctrl(32'h0000_00FF);
+        @(negedge clk);
+        for (int p = 0; p < 8; p++) begin
+            f = new_flow(p, KEY_MAIN, 3, 1, random_tag());
+            queue_mixed('{f}, 10, 500);
+            open_flows[p] = new_flow(p, 2, 6, 2, random_tag());
+            expected = send(open_flows[p].take(100, rng));
+        end
+        wait_drained();
+        wait_cycles(100);
+
+        // a lone one-beat packet into an idle pipe, and a start while it is inside
+        lone = new_flow(1, 2, 4, 1, random_tag());
+        lone_expected = send(lone.take(16, rng));
+        while (send_queue[1].size() != 0 || current_input[1] != null)
+            @(negedge clk);
+        apb_write(BIST_CTRL, 32'h1);
+        apb_read(BIST_STATUS, status);
+        if (status[2] !== 1'b1 || status[0] !== 1'b0)
+            fail($sformatf("BIST start with pipes enabled: BIST_STATUS %h", status));
+        wait_done(lone_expected, 200);
+
+        // pipes disabled, beats held inside a pipe by a stalled output
+        ready_hold[2] = 1;
+        f = new_flow(2, KEY_MAIN, 5, 1, random_tag());
+        expected = send(f.take(480, rng));
+        wait_cycles(80);
+        set_ctrl(32'h0);
+        apb_write(BIST_CTRL, 32'h1);
+        apb_read(BIST_STATUS, status);
+        if (status[2] !== 1'b1 || status[0] !== 1'b0)
+            fail($sformatf("BIST start with beats in a pipe: BIST_STATUS %h", status));
+        ready_hold[2] = 0;
+        wait_drained();
+        wait_cycles(50);
+
+        // accepted once every pipe is idle and disabled
+        apb_write(BIST_CTRL, 32'h1);
+        bist_wait(1);
+
+        // every key reads as invalid afterwards, and every context too
+        set_ctrl(32'h0000_00FF);
+        @(negedge clk);
+        for (int p = 0; p < 8; p++) begin
+            expected = send(raw_packet(p, KEY_MAIN, 3, 1, 0, 40, rng));
+            expected = send(raw_packet(p, 77, 3, 0, 0, 40, rng));
+        end
+        wait_drained();
+        set_ctrl(32'h0);
+        write_key(KEY_MAIN, main_key());
+        write_key(2, make_key(0, 1, 0, 0, 1, 0, 3'b111, 16'h1234, 16'hFFFF, 32'h0));
+        set_ctrl(32'h0000_00FF);
+        @(negedge clk);
+        for (int p = 0; p < 8; p++) begin
+            expected = send(open_flows[p].take(40, rng));
+            if (!expected.alternatives[0].tuser[CONTEXT_INVALID])
+                fail("bench: flow across BIST expected to find its context invalid");
+            f = new_flow(p, 2, 3, 2, random_tag());
+            queue_mixed('{f}, 10, 500);
+        end
+        wait_drained();
+        check_counters();
+    endtask
+
+    task automatic test_registers();
+        flow            f;
+        expected_packet expected;
+        expected_packet first;
+        expected_packet second;
+        bit [11:0] unmapped[$] = '{12'h008, 12'h00C, 12'h018, 12'h01C, 12'h034, 12'h03C, 12'h04C,
+                                   12'h050, 12'h0FC, 12'h180, 12'h1FC, 12'h200, 12'h7F0, 12'hFFC};
+
+        // apb-domain registers
+        apb_check(ID, ID_VALUE);
+        apb_write(ID, 32'h0, 1);
+        apb_check(ID, ID_VALUE);
+        apb_check(SCRATCH, 32'h0);
+        apb_write(SCRATCH, 32'hA5A5_5A5A);
+        apb_check(SCRATCH, 32'hA5A5_5A5A);
+        apb_write(SCRATCH, 32'h1122_3344, 0, 4'b0101);
+        apb_check(SCRATCH, 32'hA522_5A44);
+        apb_write(SCRATCH, 32'h6677_8899, 0, 4'b1010);
+        apb_check(SCRATCH, 32'h6622_8844);
+        apb_write(SCRATCH, 32'hFFFF_FFFF, 0, 4'b0000);
+        apb_check(SCRATCH, 32'h6622_8844);
+        for (int w = 0; w < 4; w++) begin
+            apb_write(KEY_DATA0 + 12'(4 * w), 32'h0102_0304 * 32'(w + 1));
+            apb_write(KEY_DATA0 + 12'(4 * w), 32'hFFFF_FFFF, 0, 4'b1000 >> w);
+        end
+        for (int w = 0; w < 4; w++)
+            apb_check(KEY_DATA0 + 12'(4 * w), (32'h0102_0304 * 32'(w + 1)) | (32'hFF00_0000 >> (8 * w)));
+
+        // unmapped addresses and misuse
+        foreach (unmapped[i]) begin
+            apb_check(unmapped[i], 32'h0, 1);
+            apb_write(unmapped[i], 32'hFFFF_FFFF, 1);
+        end
+        apb_write(STATUS, 32'h1, 1);
+        apb_write(BIST_STATUS, 32'h1, 1);
+        apb_write(BIST_FAIL, 32'h1, 1);
+        apb_check(KEY_WRITE, 32'h0, 1);
+        apb_check(BIST_CTRL, 32'h0, 1);
+        apb_check(SCRATCH, 32'h6622_8844);
+
+        // core-domain registers
+        apb_check(CTRL, 32'h0);
+        apb_check(STATUS, 32'h0);
+        apb_check(BIST_STATUS, 32'h0);
+        apb_check(BIST_FAIL, 32'h0);
+        apb_write(CTRL, 32'h0000_01A5);
+        apb_check(CTRL, 32'h0000_01A5);
+        apb_write(CTRL, 32'h0000_0000, 1, 4'b0001);
+        apb_write(CTRL, 32'h0000_0000, 1, 4'b1110);
+        apb_check(CTRL, 32'h0000_01A5);
+        apb_write(CTRL, 32'h0000_005A);
+        apb_check(CTRL, 32'h0000_005A);
+        apb_write(CTRL, 32'h0);
+        apb_write(KEY_WRITE, KEY_MAIN, 1, 4'b0111);
+        apb_write(BIST_CTRL, 32'h1, 1, 4'b0001);
+        apb_check(BIST_STATUS, 32'h0);
+
+        // counters from traffic with every event class on every pipe
+        write_key(KEY_MAIN, main_key());
+        write_key(KEY_DISABLED, invalid_key());
+        set_ctrl(32'h0000_01FF);
+        apb_check(CTRL, 32'h0000_01FF);
+        @(negedge clk);
+        for (int p = 0; p < 8; p++) begin
+            f = new_flow(p, KEY_MAIN, 1, 1, random_tag());
+            f.corrupt(0, 0);
+            f.corrupt(0, 1);
+            f.corrupt(0, 2);
+            expected = send(f.take(f.remaining(), rng));
+            f = new_flow(p, KEY_MAIN, 2, 1, random_tag());
+            f.corrupt(f.pi_offsets.size() - 1, 2);
+            expected = send(f.take(f.remaining(), rng));
+            for (int i = 0; i <= p; i++)
+                expected = send(raw_packet(p, KEY_DISABLED, 3, 1, 1, 17, rng));
+        end
+        wait_drained();
+        check_counters();
+        for (int p = 0; p < 8; p++)
+            for (int c = 0; c < 4; c++)
+                if (models[p].error_count[c] == 0)
+                    fail("bench: a counter stayed at zero");
+
+        // a pipe disabled in mid-packet finishes that packet and holds the next
+        f = new_flow(5, KEY_MAIN, 8, 2, random_tag());
+        first = send(f.take(2000, rng));
+        second = send(f.take(100, rng));
+        while (current_input[5] == null || beat_index[5] < 20)
+            @(negedge clk);
+        set_ctrl(32'h0000_01DF);
+        wait_done(first, 2000);
+        wait_cycles(300);
+        if (second.first_out_cycle >= 0)
+            fail("a packet left a disabled pipe");
+        set_ctrl(32'h0000_01FF);
+        wait_drained();
+
+        // clears, one refused for its strobes
+        apb_write(ERR_COUNT + 12'h030, 32'h0);
+        models[3].error_count[0] = 0;
+        apb_write(ERR_COUNT + 12'h07C, 32'hFFFF_FFFF);
+        models[7].error_count[3] = 0;
+        apb_write(ERR_COUNT + 12'h044, 32'h0, 1, 4'b0011);
+        check_counters();
+        apb_check(STATUS, 32'h0);
+    endtask
+
+    // first output beat against first input beat of one flow-start packet per idle pipe
+    task automatic test_descriptor();
+        int     worst = 0;
+        flow    f;
+        expected_packet expected;
+        input_packet packet;
+
+        write_key(KEY_MAIN, main_key());
+        set_ctrl(32'h0000_00FF);
+        for (int p = 0; p < 8; p++) begin
+            int latency;
+            wait_cycles(60);
+            f = new_flow(p, KEY_MAIN, 30, 1, random_tag());
+            packet = f.take(64, rng);
+            expected = send(packet);
+            wait_drained();
+            latency = int'(expected.first_out_cycle - packet.first_accept_cycle) - 10;
+            $display("descriptor latency %s %0d cycles", pipe_name(p), latency);
+            if (latency > worst)
+                worst = latency;
+        end
+        $display("FIGURE descriptor_cycles %0d", worst);
+
+        // four pipes of one direction in one cycle, with a key write among their lookups
+        load_key_data(probe_key(3));
+        for (int d = 0; d < 2; d++) begin
+            int met = 0;
+            int longest = 0;
+            for (int k = 0; k < 24; k++) begin
+                input_packet    packets[4];
+                expected_packet results[4];
+                longint         target;
+                wait_cycles(40);
+                key_read_log[d].delete();
+                key_write_log.delete();
+                fork
+                    apb_write(KEY_WRITE, KEY_SPARE);
+                    begin
+                        @(posedge apb_psel);
+                        @(negedge clk);
+                        target = cycle + k;
+                        for (int i = 0; i < 4; i++) begin
+                            f = new_flow(4 * d + i, KEY_MAIN, 31, 1, random_tag());
+                            packets[i] = f.take(64, rng);
+                            packets[i].start_cycle = target;
+                            results[i] = send(packets[i]);
+                        end
+                    end
+                join
+                key_writes++;
+                key_table[KEY_SPARE] = probe_key(3);
+                key_known[KEY_SPARE] = 1;
+                wait_drained();
+                for (int i = 0; i < 4; i++) begin
+                    longint delay = results[i].first_out_cycle - packets[i].first_accept_cycle;
+                    if (packets[i].first_accept_cycle != packets[0].first_accept_cycle)
+                        fail($sformatf("bench: contended packets of %s were accepted in different cycles",
+                                       d ? "transmit" : "receive"));
+                    if (delay > 21)
+                        fail($sformatf("%s: first output beat %0d cycles after its first input beat, bound 21",
+                                       pipe_name(4 * d + i), delay));
+                    if (int'(delay) > longest)
+                        longest = int'(delay);
+                end
+                if (key_write_log.size() == 1 && key_read_log[d].size() == 4
+                    && key_write_log[0] >= key_read_log[d][0] - 1 && key_write_log[0] <= key_read_log[d][3])
+                    met++;
+            end
+            $display("contended %s lookups: %0d of 24 trials met the key write, longest %0d cycles",
+                     d ? "transmit" : "receive", met, longest);
+            if (met == 0)
+                fail("bench: no trial put the key write among the four lookups");
+        end
+    endtask
+
+    // self-check of the guard functions against known values
+    function automatic void check_model();
+        byte unsigned text[$] = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+        byte unsigned words[$] = '{8'h00, 8'h01, 8'hF2, 8'h03, 8'hF4, 8'hF5, 8'hF6, 8'hF7};
+        if (block_guard(text, 0, 9, 0) != 16'hD0DB)
+            fail("model: CRC16 of 123456789 is not D0DB");
+        if (block_guard(words, 0, 8, 1) != 16'h220D)
+            fail("model: IP checksum of the RFC 1071 words is not 220D");
+    endfunction
+
+    // run control
+
+    initial begin
+        longint unsigned seed;
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "full_load";
+        seed = 1;
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        rng = new(seed);
+        for (int p = 0; p < 8; p++)
+            models[p] = new(p >= 4);
+        watchdog_ns = 200_000;
+        check_model();
+        power_on();
+
+        case (test_name)
+            "full_load":    test_full_load();
+            "partial_load": test_partial_load();
+            "idle":         test_idle();
+            "descriptor":   test_descriptor();
+            "formats":      test_formats();
+            "splits":       test_splits();
+            "errors":       test_errors();
+            "backpressure": test_backpressure();
+            "core_reset":   test_core_reset();
+            "apb_reset":    test_apb_reset();
+            "bist":         test_bist();
+            "registers":    test_registers();
+            default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        finish_run();
+    end
+
+    task automatic finish_run();
+        wait_drained(2000);
+        wait_cycles(20);
+        check_srams();
+        $display("test %s: %0d cycles, %0d errors", test_name, cycle, errors);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    endtask
+
+    initial begin
+        #1;
+        while ($time < watchdog_ns)
+            #1000;
+        fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
