@@ -1,0 +1,169 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+PNR_EXE ?= $(OPENROAD_EXE)
+PICTURE_EXE ?= openroad
+IMAGE_CONVERT ?= convert
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+ifeq ($(strip $(PNR_EXE)),)
+$(error no place-and-route executable: set PNR_EXE or OPENROAD_EXE)
+endif
+
+# inputs by the same names as the rules that make them, outputs under the build folder
+BUILD ?= build
+PIPE_NETLIST ?= $(BUILD)/pie_pipe/synth/pie_pipe.v
+PIPE_SDC ?= $(PROJECT_DIR)/constraints/pie_pipe_flow.sdc
+PIPE_VIEWS_SDC ?= $(PROJECT_DIR)/constraints/pie_pipe_view.sdc
+TOP_NETLIST ?= $(BUILD)/pie_top/synth/pie_top.v
+TOP_SDC ?= $(PROJECT_DIR)/constraints/pie_top_flow.sdc
+PIPE_UTILIZATION_BAND ?= 50 62
+
+# the platform sets its own list, so this one goes on the command line
+PLACE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* ICG*
+
+PIPE_PLACE := $(BUILD)/pie_pipe/place
+PIPE_VIEWS := $(BUILD)/pie_pipe/views
+TOP_PLACE := $(BUILD)/pie_top/place
+
+# orfs DESIGN NETLIST SDC TARGETS
+define orfs
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(abspath $(BUILD))/$(1) \
+	RESULTS_DIR=$(abspath $(BUILD))/$(1)/place \
+	LOG_DIR=$(abspath $(BUILD))/$(1)/logs \
+	REPORTS_DIR=$(abspath $(BUILD))/$(1)/reports \
+	OBJECTS_DIR=$(abspath $(BUILD))/$(1)/objects \
+	SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
+	DONT_USE_CELLS='$(PLACE_DONT_USE)' \
+	-o $(abspath $(BUILD))/$(1)/place/1_2_yosys.v \
+	-o $(abspath $(BUILD))/$(1)/place/1_2_yosys.sdc \
+	$(4)
+endef
+
+# write_stage_def DESIGN STAGE
+define write_stage_def
+STAGE=$(abspath $(BUILD))/$(1)/place/$(2) $(PNR_EXE) -no_init -exit $(FLOW_DIR)/scripts/stage_def.tcl \
+	> $(abspath $(BUILD))/$(1)/logs/$(2)_def.log 2>&1
+endef
+
+PIPE_ORFS = $(call orfs,pie_pipe,$(PIPE_NETLIST),$(PIPE_SDC),$(1))
+TOP_ORFS = $(call orfs,pie_top,$(TOP_NETLIST),$(TOP_SDC),$(1) \
+	PIPE_VIEWS=$(abspath $(PIPE_VIEWS)))
+
+PIPE_FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/, \
+	pipe_pins.tcl pin_order.tcl scan_swap.tcl pipe_floorplan.tcl pipe_pdn.tcl pins_clear.tcl)
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/, \
+	top_pins.tcl pin_order.tcl scan_swap.tcl top_floorplan.tcl top_pdn.tcl top_bumps.tcl pins_clear.tcl)
+
+# pie_pipe stages
+$(PIPE_PLACE)/1_synth.odb: $(PIPE_NETLIST) $(PIPE_SDC) $(FLOW_DIR)/pie_pipe/config.mk
+	rm -rf $(PIPE_PLACE) && mkdir -p $(PIPE_PLACE) $(abspath $(BUILD))/pie_pipe/logs
+	cp $(PIPE_NETLIST) $(PIPE_PLACE)/1_2_yosys.v
+	echo "source $(abspath $(PIPE_SDC))" > $(PIPE_PLACE)/1_2_yosys.sdc
+	$(call PIPE_ORFS,do-1_synth)
+
+$(PIPE_PLACE)/2_floorplan.odb: $(PIPE_PLACE)/1_synth.odb $(PIPE_FLOORPLAN_SCRIPTS)
+	rm -f $(PIPE_PLACE)/2_* $(PIPE_PLACE)/3_*
+	$(call PIPE_ORFS,do-floorplan)
+	$(call write_stage_def,pie_pipe,2_floorplan)
+
+$(PIPE_PLACE)/3_3_place_gp.odb: $(PIPE_PLACE)/2_floorplan.odb $(FLOW_DIR)/scripts/scan_stitch.tcl
+	rm -f $(PIPE_PLACE)/3_*
+	$(call PIPE_ORFS,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call write_stage_def,pie_pipe,3_3_place_gp)
+
+# the placed database is the one whose setup was repaired after legalization
+$(PIPE_PLACE)/3_place.odb: $(PIPE_PLACE)/3_3_place_gp.odb
+	$(call PIPE_ORFS,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing)
+	cp $(PIPE_PLACE)/3_6_place_repair_timing.odb $(PIPE_PLACE)/3_place.odb
+	$(call write_stage_def,pie_pipe,3_place)
+	$(call PIPE_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing)
+
+.PHONY: place-pipe ci-place-pipe ci-place-pipe-bad pipe-views place-top pictures
+place-pipe: $(PIPE_PLACE)/3_place.odb
+
+# ci_check SDC LOG STAGE: the flow's checks on the global placement, and no constraint that matches nothing
+define ci_check
+$(call PIPE_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=$(2) \
+	CHECK_STAGE=$(3) SDC_FILE=$(1)) \
+	&& ! grep -E 'STA-[0-9]+\].*(not found|does nothing|is empty|no match)' $(abspath $(BUILD))/pie_pipe/logs/$(2).log \
+	&& grep -q '^ci checks: pass$$' $(abspath $(BUILD))/pie_pipe/logs/$(2).log
+endef
+
+ci-place-pipe: $(PIPE_PLACE)/3_3_place_gp.odb
+	$(call ci_check,$(PIPE_SDC),3_3_ci_checks,3_3_place_gp)
+
+# the same checks must fail on constraints that name what the netlist lacks,
+# and on a copy of the placement with overlapping macros and cells off the ground net
+ci-place-pipe-bad: $(PIPE_PLACE)/3_3_place_gp.odb
+	! { $(call ci_check,$(PROJECT_DIR)/tests/cases/pie_pipe_unmatched.sdc,3_3_ci_checks_bad,3_3_place_gp); }
+	$(call PIPE_ORFS,run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/pie_pipe_broken_macro.tcl RUN_LOG_NAME_STEM=3_3_broken_macro)
+	! { $(call ci_check,$(PIPE_SDC),3_3_ci_checks_broken,3_3_broken_macro); }
+	grep -q 'overlaps' $(abspath $(BUILD))/pie_pipe/logs/3_3_ci_checks_broken.log
+	grep -q 'supply pins are unconnected' $(abspath $(BUILD))/pie_pipe/logs/3_3_ci_checks_broken.log
+
+# partition views for the top, one corner a session
+$(PIPE_VIEWS)/pie_pipe.lef: $(PIPE_PLACE)/3_place.odb $(FLOW_DIR)/scripts/pipe_views.tcl $(PIPE_VIEWS_SDC)
+	mkdir -p $(PIPE_VIEWS)
+	! grep -q '^ *set_driving_cell' $(PIPE_VIEWS_SDC)
+	for corner in slow fast; do \
+		$(call PIPE_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/pipe_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(abspath $(PIPE_VIEWS)) VIEWS_SDC=$(PIPE_VIEWS_SDC)) || exit 1; \
+	done
+	test -s $(PIPE_VIEWS)/pie_pipe_slow.lib && test -s $(PIPE_VIEWS)/pie_pipe_fast.lib
+
+pipe-views: $(PIPE_VIEWS)/pie_pipe.lef
+
+# pie_top stages
+$(TOP_PLACE)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/pie_top/config.mk $(PIPE_VIEWS)/pie_pipe.lef
+	rm -rf $(TOP_PLACE) && mkdir -p $(TOP_PLACE) $(abspath $(BUILD))/pie_top/logs
+	cp $(TOP_NETLIST) $(TOP_PLACE)/1_2_yosys.v
+	echo "source $(abspath $(TOP_SDC))" > $(TOP_PLACE)/1_2_yosys.sdc
+	$(call TOP_ORFS,do-1_synth)
+
+$(TOP_PLACE)/2_floorplan.odb: $(TOP_PLACE)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS)
+	rm -f $(TOP_PLACE)/2_* $(TOP_PLACE)/3_*
+	$(call TOP_ORFS,do-floorplan)
+	$(call write_stage_def,pie_top,2_floorplan)
+
+$(TOP_PLACE)/3_3_place_gp.odb: $(TOP_PLACE)/2_floorplan.odb $(FLOW_DIR)/scripts/scan_stitch.tcl
+	rm -f $(TOP_PLACE)/3_*
+	$(call TOP_ORFS,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call write_stage_def,pie_top,3_3_place_gp)
+
+# the placed database is the one whose setup was repaired after legalization
+$(TOP_PLACE)/3_place.odb: $(TOP_PLACE)/3_3_place_gp.odb
+	$(call TOP_ORFS,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing)
+	cp $(TOP_PLACE)/3_6_place_repair_timing.odb $(TOP_PLACE)/3_place.odb
+	$(call write_stage_def,pie_top,3_place)
+	$(call TOP_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing)
+
+place-top: $(TOP_PLACE)/3_place.odb
+
+# placed layouts as small pictures; the top is drawn large enough to show its cells, then reduced
+pictures: $(PIPE_PLACE)/3_place.odb $(TOP_PLACE)/3_place.odb
+	QT_QPA_PLATFORM=offscreen $(call PIPE_ORFS,run OPENROAD_EXE=$(PICTURE_EXE) \
+		RUN_SCRIPT=$(FLOW_DIR)/scripts/pictures.tcl RUN_LOG_NAME_STEM=pictures PICTURE_WIDTH=300 \
+		PICTURE_DEF=$(abspath $(PIPE_PLACE))/3_place.def PICTURE=$(abspath $(BUILD))/pie_pipe/placed_full.png)
+	QT_QPA_PLATFORM=offscreen $(call TOP_ORFS,run OPENROAD_EXE=$(PICTURE_EXE) \
+		RUN_SCRIPT=$(FLOW_DIR)/scripts/pictures.tcl RUN_LOG_NAME_STEM=pictures PICTURE_WIDTH=1000 \
+		PICTURE_DEF=$(abspath $(TOP_PLACE))/3_place.def PICTURE=$(abspath $(BUILD))/pie_top/placed_full.png)
+	$(IMAGE_CONVERT) $(BUILD)/pie_pipe/placed_full.png -colors 32 $(BUILD)/pie_pipe/pie_pipe_placed.png
+	$(IMAGE_CONVERT) $(BUILD)/pie_top/placed_full.png -resize 45% -colors 32 $(BUILD)/pie_top/pie_top_placed.png
+
+# floorplan and scan targets, and one bad case that must fail
+.PHONY: check-floorplan-pipe check-floorplan-top check-floorplan-bad
+check-floorplan-pipe: $(PIPE_PLACE)/3_3_place_gp.odb
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py pie_pipe $(PIPE_PLACE)/$(if $(wildcard $(PIPE_PLACE)/3_place.def),3_place,3_3_place_gp).def \
+		--config $(FLOW_DIR)/pie_pipe/config.mk --utilization-band $(PIPE_UTILIZATION_BAND)
+
+check-floorplan-top: $(TOP_PLACE)/3_place.odb
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py pie_top $(TOP_PLACE)/3_place.def \
+		--config $(FLOW_DIR)/pie_top/config.mk --lef $(PIPE_VIEWS)/pie_pipe.lef
+
+check-floorplan-bad:
+	! python3 $(PROJECT_DIR)/scripts/check_floorplan.py pie_pipe $(PROJECT_DIR)/tests/cases/pie_pipe_bad_floorplan.def \
+		--config $(FLOW_DIR)/pie_pipe/config.mk

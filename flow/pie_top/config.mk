@@ -1,0 +1,53 @@
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+PIPE_VIEWS ?= $(PROJECT_DIR)/build/pie_pipe/views
+
+export PLATFORM = asap7
+export DESIGN_NAME = pie_top
+export DESIGN_NICKNAME = pie_top
+
+# libraries, with the partition as a macro
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PIPE_VIEWS)/pie_pipe.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PIPE_VIEWS)/pie_pipe_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PIPE_VIEWS)/pie_pipe_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PIPE_VIEWS)/pie_pipe_fast.lib
+
+# synthesis
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/pie_top/synth/pie_top.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/pie_top_flow.sdc
+
+# floorplan in um, west to east a strip of 8.64, a column of 64.8, the spine of 53.568,
+# a column and a strip, and south to north four rows of 129.6 between margins of 12.096
+export DIE_AREA = 0 0 200.448 568.512
+export CORE_AREA = 0 0 200.448 568.35
+export FLOORPLAN_EDGE_STRIP = 8.64
+export FLOORPLAN_SPINE = 53.568
+export FLOORPLAN_END_MARGIN = 12.096
+export FLOORPLAN_CHANNEL = 8.64
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+# rows stop 4.32 um short of each partition, so that the 8.64 um channels hold none
+export MACRO_ROWS_HALO_Y = 4.32
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_bumps.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+# Timing weights left port buffers and inverters far off their two-pin paths, and the
+# repair after legalization closes the top without them.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export HOLD_SLACK_MARGIN = 0.01
+export TNS_END_PERCENT = 100
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,33 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps for the spine, strips and margins, M7 over everything,
+# and an M8 and M9 mesh with each rail's straps 50 um apart under its bumps
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 25 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 25 -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# V6 cuts at the default pitch break the cut spacing rule, and V8 arrays the layout check
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions land on M7 through their M6 supply pins. The halo keeps the core grid's
+# M5 and M6 straps out of the channels, which need every track for the streams.
+define_pdn_grid -name partitions -macro -cells pie_pipe -voltage_domains CORE -halo {0 4.32 0 4.32}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# key tables: M4 supply pins up to the M5 straps
+define_pdn_grid -name tables -macro -cells fakeram_256x128 -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
+add_pdn_connect -grid tables -layers {M4 M5}
