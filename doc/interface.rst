@@ -274,11 +274,15 @@ offset name         domain access description
 ``apb_pslverr`` is raised, and the access has no effect, for an address that is not in the
 map, a write to a read-only register, a read of a write-only register (which returns 0), a
 write to a core-domain register whose ``apb_pstrb`` is not all ones, and the cases below.
-Reads of an unmapped address return 0. Byte strobes apply to SCRATCH and KEY_DATA0 to
-KEY_DATA3.
+Reads of an unmapped address return 0, and an address whose two low bits are not zero is
+unmapped. A read that is refused or answered as stale returns 0. Byte strobes apply to
+SCRATCH and KEY_DATA0 to KEY_DATA3.
+
+BIST_STATUS[2] is set by a refused start and cleared by an accepted one, and an accepted
+start also clears the done and pass bits and BIST_FAIL.
 
 Error counters count packets. Each counter saturates at 0xFFFF_FFFF, and is cleared by the
-core reset. A converted packet adds one to each of classes 0 to 2 that its ``tuser``
+core reset. A clear wins over an event in the same cycle. A converted packet adds one to each of classes 0 to 2 that its ``tuser``
 reports, and a packet passed unchanged adds one to class 3. The partition raises
 ``err_event`` for one cycle per packet with the same classes.
 

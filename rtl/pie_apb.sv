@@ -43,7 +43,6 @@ module pie_apb (
     logic        core_access;
     logic        access;
     logic        acknowledge_sync;
-    logic        acknowledge_last;
     logic        response_error;
     logic [31:0] response_data;
     logic [31:0] scratch;
@@ -57,8 +56,9 @@ module pie_apb (
     assign select_read_only = word == 10'h005 | word == 10'h011 | word == 10'h012;
     assign select_write_only = word == 10'h00C | word == 10'h010;
 
-    assign mapped = select_id | select_scratch | select_key_data
-                  | select_read_write | select_read_only | select_write_only;
+    assign mapped = paddr[1:0] == 2'b00
+                  & (select_id | select_scratch | select_key_data
+                     | select_read_write | select_read_only | select_write_only);
 
     assign error_now = ~mapped
                      | (pwrite & (select_id | select_read_only))
@@ -80,9 +80,7 @@ module pie_apb (
         if (!rst_n) begin
             state <= RELEASE;
             core_request <= 1'b0;
-            acknowledge_last <= 1'b1;
         end else begin
-            acknowledge_last <= acknowledge_sync;
             case (state)
                 IDLE: begin
                     if (access && core_access) begin
@@ -100,9 +98,7 @@ module pie_apb (
                     state <= RELEASE;
                 end
                 default: begin
-                    // two low samples, because after a reset of this side the core
-                    // can still answer the request that the reset withdrew
-                    if (!acknowledge_sync && !acknowledge_last)
+                    if (!acknowledge_sync)
                         state <= IDLE;
                 end
             endcase
@@ -147,11 +143,11 @@ module pie_apb (
         prdata = 32'h0000_0000;
         if (core_access)
             prdata = response_data;
-        else if (!pwrite && select_id)
+        else if (!error_now && select_id)
             prdata = ID_VALUE;
-        else if (!pwrite && select_scratch)
+        else if (!error_now && select_scratch)
             prdata = scratch;
-        else if (!pwrite && select_key_data)
+        else if (!error_now && select_key_data)
             prdata = key_data[32*word[1:0] +: 32];
     end
 

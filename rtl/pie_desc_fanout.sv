@@ -22,7 +22,8 @@ module pie_desc_fanout (
         end else begin
             returning <= read;
             entry_valid <= returning;
-            response_valid <= {3'b000, entry_valid} << entry_pipe;
+            for (int p = 0; p < 4; p++)
+                response_valid[p] <= entry_valid & entry_pipe == 2'(p);
         end
     end
 

@@ -1,5 +1,5 @@
 module pie_pipe #(
-    parameter int OUT_SKID_DEPTH = 4
+    parameter int OUT_SKID_DEPTH = 2
 ) (
     input  logic         clk,
     input  logic         rst_n,

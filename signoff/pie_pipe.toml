@@ -28,3 +28,28 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# driving cell and load of the constraints
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+input_ns = [0.03, 0.15]
+output_ns = [-0.015, 0.1]
+
+# streams at the ends of the pin edge
+[[timing.port]]
+name = "in_t*"
+input_ns = [0.03, 0.2]
+output_ns = [-0.015, 0.15]
+
+[[timing.port]]
+name = "out_t*"
+output_ns = [-0.015, 0.15]
+
+# scan ports in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.03, 2.0]
+output_ns = [-0.015, 2.0]
