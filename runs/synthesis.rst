@@ -43,9 +43,15 @@ depth pie_pipe cells 8 x pie_pipe + pie_top
 8     22,104         208,150
 ===== ============== ============================
 
-A depth of 8 comes nearest the planned 217,000 cells, 4% short of it. It adds 711
-flip-flops to each partition, whose first placement at depth 4 already stood at 65%
-utilization against the 56% of the plan (Budgets).
+By the synthesized count a depth of 8 comes nearest the planned 217,000 cells, 4% short
+of it. The specification counts cells as placed, however, and placement adds port and
+repair buffers: the first placements at depth 4 held 22,268 cells in the partition and
+50,388 at the top, 228,532 in all, 5% over. A depth of 2 takes about 460 placed cells
+from each partition and brings the total to about 225,000, the nearest of the accepted
+depths, so ``OUT_SKID_DEPTH`` is 2. The testbench's full-load run gives 494.66 Gb/s at
+depth 2 as at depth 4, and the back-pressure run passes. Each depth above 2 would also
+add 178 flip-flops to a partition whose first placement already stood at 65% utilization
+against the 56% of the plan.
 
 Worst paths
 -----------
