@@ -178,3 +178,27 @@ Second review
      - The entry is left wholly old or wholly new, the same in both copies, since both are
        written in one cycle. Software writes it again after the error.
      - core_reset
+
+First placement
+---------------
+
+The outline was reviewed again against the first placement at full size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - serious
+     - The first placement of ``pie_pipe`` ran at 65.1% on 64.8 x 129.6 um, with 6,271
+       flip-flops against the 4,650 planned and 900 inferred clock gates that the plan did
+       not count.
+     - Output skid depth of 2, and an outline of 69.12 x 138.24 um (1,280 sites by 512 rows)
+       re-derived from the measured cell area. The partition pitch becomes 146.88 um and the
+       die 209.088 x 603.072 um.
+     - floorplan check script at every placement (utilization 53 to 59%)

@@ -592,26 +592,28 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a 2:1 rectangle of 64.8 x 129.6 um (1,200 sites by 480 rows of 0.27 um),
+The partition is a 2:1 rectangle of 69.12 x 138.24 um (1,280 sites by 512 rows of 0.27 um),
 upright, with all its pins on the long edge that faces the spine. The outline follows from
-the cell count at the 56% utilization target.
+the placed cell area at the 56% utilization target, with the output skid depth of 2.
 
 ========================================== ===========================
 item                                       area
 ========================================== ===========================
-about 4,650 scan flip-flops at 0.36 um2    1,674 um2
-about 20,000 other cells at 0.075 um2      1,500 um2
+5,914 scan flip-flops at 0.365 um2         2,157 um2
+849 clock gates                            223 um2
+15,000 other cells at 0.1 um2              1,494 um2
+1,540 tap cells                            45 um2
 two ``fakeram_256x64`` (16.72 x 42 um)     1,404 um2
-total                                      4,578 um2
-outline 64.8 x 129.6 um                    8,398 um2 (55% used)
+total                                      5,323 um2
+outline 69.12 x 138.24 um                  9,555 um2 (55.7% used)
 ========================================== ===========================
 
-The outline is checked again at the first placement. The skid depth moves the size most,
-about 178 flip-flops per beat of depth.
+The floorplan check holds the placed utilization between 53% and 59% at every placement.
+The skid depth moves the size most, about 178 flip-flops per beat of depth.
 
 The pipe runs from south to north: ingress, tracker, strip, guard, checker, insert, egress.
 Its pins sit on slots of 0.192 um along the east edge (in the partition's own frame),
-alternating between M4 and M6. The three groups take about 107 um of the 129.6 um edge.
+alternating between M4 and M6. The three groups take about 107 um of the 138.24 um edge.
 
 .. list-table::
    :header-rows: 1
@@ -631,7 +633,7 @@ alternating between M4 and M6. The three groups take about 107 um of the 129.6 u
      - middle, about 31 um around ``clk``
 
 The two context macros stand stacked against the outer (west) edge at mid height, with
-lower edges at 21.6 um and 64.8 um. These are multiples of 2.16 um, the common step of the
+lower edges at 25.92 um and 69.12 um. These are multiples of 2.16 um, the common step of the
 rows and the M4 tracks. The macros are mirrored (MY) so that their M4 pins face the
 datapath, and the space beside their pins is left free for hold buffers. The macros block
 M1 to M4, and M5 and M6 pass over them. The realigner's rotators and the CRC XOR trees may
@@ -664,7 +666,7 @@ the smallest common step of the 27 nm fin grid and the 0.192 um grid of the M4 (
 and M6 (0.064 um) tracks. The partitions then sit on the fin grid, and their M4 and M6 pins
 sit on the top's tracks, in both orientations. The x origins lie on multiples of 0.432 um,
 the common step of the sites (0.054 um) and of the M1, M3 (0.036 um) and M5 (0.048 um)
-tracks. Both edges of each partition lie on that grid, because 64.8 um is 150 steps.
+tracks. Both edges of each partition lie on that grid, because 69.12 um is 160 steps.
 
 .. list-table::
    :header-rows: 1
@@ -679,44 +681,44 @@ tracks. Both edges of each partition lie on that grid, because 64.8 um is 150 st
        two streams (390 wires) on M2, M4 and M6, where 8.64 um gives 240 + 180 + 135 = 555
        tracks at pitches of 0.036, 0.048 and 0.064 um, of which 70% are used
    * - partition pitch
-     - 138.24 um
-     - 129.6 + 8.64, which is 80 x 1.728 um and 512 rows
+     - 146.88 um
+     - 138.24 + 8.64, which is 85 x 1.728 um and 544 rows
    * - column end margins
      - 12.096 um (7 x 1.728)
      - one stream each and its turn into the spine, with the first partition's lower edge
        on the 1.728 um grid
    * - edge strips
-     - 8.208 um (19 x 0.432)
+     - 8.64 um west (20 x 0.432), 7.776 um east (18 x 0.432)
      - a passage's pins take one 0.192 um slot each, about 75 um of edge for two streams,
        and the wires that converge on the passage need their own vertical tracks. About
        195 come from each side, and the strip has 228 M3 and 171 M5 tracks. The strip also
        holds the port buffers
    * - spine
-     - 54 um
-     - the two key tables back to back (2 x 16.72 um) and a strip of 10.28 um on each side
+     - 54.432 um (126 x 0.432)
+     - the two key tables back to back (2 x 16.72 um) and a strip of 10.5 um on each side
        for root gates, fan-out registers, hold buffers and port registers
    * - die
-     - 200.016 x 568.512 um
-     - 8.208 + 64.8 + 54 + 64.8 + 8.208 by 12.096 + 4 x 129.6 + 3 x 8.64 + 12.096
+     - 209.088 x 603.072 um
+     - 8.64 + 69.12 + 54.432 + 69.12 + 7.776 by 12.096 + 4 x 138.24 + 3 x 8.64 + 12.096
 
 =================================== =======================================
 object                              place (um, lower left, die frame)
 =================================== =======================================
-receive column                      x 8.208 to 73.008
-spine                               x 73.008 to 127.008
-transmit column                     x 127.008 to 191.808
-partition rows 0 to 3               y 12.096, 150.336, 288.576, 426.816
-channels 1 to 3                     y 141.696, 279.936, 418.176
-receive key copy (R0, pins west)    x 83.288, y 172.8
-transmit key copy (MY, pins east)   x 100.008, y 172.8
-``clk`` pin                         west edge, y 284.256
+receive column                      x 8.64 to 77.76
+spine                               x 77.76 to 132.192
+transmit column                     x 132.192 to 201.312
+partition rows 0 to 3               y 12.096, 158.976, 305.856, 452.736
+channels 1 to 3                     y 150.336, 297.216, 444.096
+receive key copy (R0, pins west)    x 88.236, y 185.76
+transmit key copy (MY, pins east)   x 104.976, y 185.76
+``clk`` pin                         west edge, y 301.548
 =================================== =======================================
 
 The key tables stand back to back at the spine centre line within the span of row 1 (y
-150.336 to 279.936), the second row from the south, and clear of all passage mouths. Their
-lower edge (172.8 um) is on the 1.728 um grid and on the top's rows. The port registers of
-each stream stand in the spine strip beside its passage mouth, and the fan-out registers
-and root gates beside each partition's mid-edge pins.
+158.976 to 297.216), the second row from the south, and clear of all passage mouths. Their
+lower edge (185.76 um) is a multiple of 2.16 um, on the top's rows and M4 tracks. The port
+registers of each stream stand in the spine strip beside its passage mouth, and the fan-out
+registers and root gates beside each partition's mid-edge pins.
 
 Top pins on the west and east edges sit on slots of 0.192 um, alternating between M4 and
 M6, and the south-edge pins are on M5. Each stream's pins are spread along its edge around
@@ -731,10 +733,10 @@ Routing and power
 Partitions route on M1 to M6 and the top on M1 to M7. The channels are placement blockages.
 The partition's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
 The top adds its own rails in the spine and strips, M7 straps over everything and an M8 and
-M9 mesh. The mesh is fed by VDD and VSS bumps at a 50 um pitch on each rail, in four columns
-at x = 25, 75, 125 and 175 um. Along each column VDD and VSS alternate every 25 um, VDD at
-y = 25 + 50j and VSS at y = 50 + 50j for j = 0 to 10, which gives 44 bumps per rail. These
-bump sites are the top's power sources in the IR check.
+M9 mesh. The mesh is centred on the die and fed by VDD and VSS bumps at a 50 um pitch on
+each rail. VDD bumps stand at x = 17, 67, 117 and 167 um and y = 14 + 50j, and VSS bumps at
+x = 42, 92, 142 and 192 um and y = 39 + 50j, for j = 0 to 11, which gives 48 bumps per rail.
+These bump sites are the top's power sources in the IR check.
 
 Clocking
 --------

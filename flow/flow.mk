@@ -17,13 +17,14 @@ PIPE_SDC ?= $(PROJECT_DIR)/constraints/pie_pipe_flow.sdc
 PIPE_VIEWS_SDC ?= $(PROJECT_DIR)/constraints/pie_pipe_view.sdc
 TOP_NETLIST ?= $(BUILD)/pie_top/synth/pie_top.v
 TOP_SDC ?= $(PROJECT_DIR)/constraints/pie_top_flow.sdc
-PIPE_UTILIZATION_BAND ?= 50 62
+PIPE_UTILIZATION_BAND ?= 53 59
 
 # the platform sets its own list, so this one goes on the command line
 PLACE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* ICG*
 
 PIPE_PLACE := $(BUILD)/pie_pipe/place
 PIPE_VIEWS := $(BUILD)/pie_pipe/views
+PIPE_FINAL := $(BUILD)/pie_pipe/final
 TOP_PLACE := $(BUILD)/pie_top/place
 
 # orfs DESIGN NETLIST SDC TARGETS
@@ -80,10 +81,49 @@ $(PIPE_PLACE)/3_place.odb: $(PIPE_PLACE)/3_3_place_gp.odb
 	$(call PIPE_ORFS,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing)
 	cp $(PIPE_PLACE)/3_6_place_repair_timing.odb $(PIPE_PLACE)/3_place.odb
 	$(call write_stage_def,pie_pipe,3_place)
-	$(call PIPE_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing)
+	$(call PIPE_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=3_place_timing REPORT_STAGE=3_place)
 
-.PHONY: place-pipe ci-place-pipe ci-place-pipe-bad pipe-views place-top pictures
+.PHONY: place-pipe cts-pipe grt-pipe route-pipe gds-pipe ci-place-pipe ci-place-pipe-bad views pipe-views place-top pictures
 place-pipe: $(PIPE_PLACE)/3_place.odb
+
+# clock tree, with setup and hold repaired in its hook
+$(PIPE_PLACE)/4_cts.odb: $(PIPE_PLACE)/3_place.odb $(addprefix $(FLOW_DIR)/scripts/,clock_tree_pre.tcl clock_tree_post.tcl)
+	rm -f $(PIPE_PLACE)/4_* $(PIPE_PLACE)/5_* $(PIPE_PLACE)/6_*
+	$(call PIPE_ORFS,do-4_1_cts do-4_cts)
+	$(call write_stage_def,pie_pipe,4_cts)
+	$(call PIPE_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=4_cts_timing REPORT_STAGE=4_cts)
+
+$(PIPE_PLACE)/5_1_grt.odb: $(PIPE_PLACE)/4_cts.odb
+	rm -f $(PIPE_PLACE)/5_* $(PIPE_PLACE)/6_*
+	$(call PIPE_ORFS,do-5_1_grt)
+	$(call write_stage_def,pie_pipe,5_1_grt)
+
+# detailed route and filler cells
+$(PIPE_PLACE)/5_route.odb: $(PIPE_PLACE)/5_1_grt.odb
+	rm -f $(PIPE_PLACE)/5_2_* $(PIPE_PLACE)/5_3_* $(PIPE_PLACE)/6_*
+	$(call PIPE_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call write_stage_def,pie_pipe,5_route)
+
+# final database, DEF, netlist and extracted wires, then timing one corner per run
+$(PIPE_PLACE)/6_final.odb: $(PIPE_PLACE)/5_route.odb
+	rm -f $(PIPE_PLACE)/6_*
+	$(call PIPE_ORFS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	for corner in slow fast; do \
+		$(call PIPE_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=6_final_timing_$$corner \
+			REPORT_STAGE=6_final CORNERS=$$corner) || exit 1; \
+	done
+
+$(PIPE_FINAL)/pie_pipe.gds: $(PIPE_PLACE)/6_final.odb
+	$(call PIPE_ORFS,do-gds)
+	mkdir -p $(PIPE_FINAL)
+	cp $(PIPE_PLACE)/6_final.def $(PIPE_FINAL)/pie_pipe.def
+	cp $(PIPE_PLACE)/6_final.v $(PIPE_FINAL)/pie_pipe.v
+	cp $(PIPE_PLACE)/6_final.gds $@
+
+cts-pipe: $(PIPE_PLACE)/4_cts.odb
+grt-pipe: $(PIPE_PLACE)/5_1_grt.odb
+route-pipe: $(PIPE_PLACE)/6_final.odb
+gds-pipe: $(PIPE_FINAL)/pie_pipe.gds
 
 # ci_check SDC LOG STAGE: the flow's checks on the global placement, and no constraint that matches nothing
 define ci_check
@@ -105,17 +145,26 @@ ci-place-pipe-bad: $(PIPE_PLACE)/3_3_place_gp.odb
 	grep -q 'overlaps' $(abspath $(BUILD))/pie_pipe/logs/3_3_ci_checks_broken.log
 	grep -q 'supply pins are unconnected' $(abspath $(BUILD))/pie_pipe/logs/3_3_ci_checks_broken.log
 
-# partition views for the top, one corner a session
-$(PIPE_VIEWS)/pie_pipe.lef: $(PIPE_PLACE)/3_place.odb $(FLOW_DIR)/scripts/pipe_views.tcl $(PIPE_VIEWS_SDC)
-	mkdir -p $(PIPE_VIEWS)
-	! grep -q '^ *set_driving_cell' $(PIPE_VIEWS_SDC)
-	for corner in slow fast; do \
-		$(call PIPE_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/pipe_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner VIEWS_DIR=$(abspath $(PIPE_VIEWS)) VIEWS_SDC=$(PIPE_VIEWS_SDC)) || exit 1; \
-	done
-	test -s $(PIPE_VIEWS)/pie_pipe_slow.lib && test -s $(PIPE_VIEWS)/pie_pipe_fast.lib
+# partition views for the top, one corner per run, from the final database or, for an
+# early top, from the placed one (PIPE_VIEWS_STAGE=3_place)
+PIPE_VIEWS_STAGE ?= 6_final
+.PHONY: FORCE
+FORCE:
+$(PIPE_VIEWS)/stage: FORCE
+	mkdir -p $(@D)
+	echo $(PIPE_VIEWS_STAGE) | cmp -s - $@ || echo $(PIPE_VIEWS_STAGE) > $@
 
-pipe-views: $(PIPE_VIEWS)/pie_pipe.lef
+$(PIPE_VIEWS)/pie_pipe.lef: $(PIPE_PLACE)/$(PIPE_VIEWS_STAGE).odb $(PIPE_VIEWS)/stage $(FLOW_DIR)/scripts/pipe_views.tcl $(PIPE_VIEWS_SDC)
+	! grep -q '^ *set_driving_cell' $(PIPE_VIEWS_SDC)
+	for corner in slow fast typical; do \
+		$(call PIPE_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/pipe_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_STAGE=$(PIPE_VIEWS_STAGE) VIEWS_DIR=$(abspath $(PIPE_VIEWS)) VIEWS_SDC=$(PIPE_VIEWS_SDC)) || exit 1; \
+	done
+	test -s $(PIPE_VIEWS)/pie_pipe_slow.lib && test -s $(PIPE_VIEWS)/pie_pipe_fast.lib && test -s $(PIPE_VIEWS)/pie_pipe_typical.lib
+
+views: $(PIPE_VIEWS)/pie_pipe.lef
+pipe-views:
+	$(MAKE) --no-print-directory views PIPE_VIEWS_STAGE=3_place
 
 # pie_top stages
 $(TOP_PLACE)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/pie_top/config.mk $(PIPE_VIEWS)/pie_pipe.lef
@@ -139,7 +188,7 @@ $(TOP_PLACE)/3_place.odb: $(TOP_PLACE)/3_3_place_gp.odb
 	$(call TOP_ORFS,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing)
 	cp $(TOP_PLACE)/3_6_place_repair_timing.odb $(TOP_PLACE)/3_place.odb
 	$(call write_stage_def,pie_top,3_place)
-	$(call TOP_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing)
+	$(call TOP_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=3_place_timing REPORT_STAGE=3_place)
 
 place-top: $(TOP_PLACE)/3_place.odb
 

@@ -515,8 +515,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--utilization-band", nargs=2, type=float, default=[50.0, 62.0],
-                        help="partition utilization in percent, before RTL freeze")
+    parser.add_argument("--utilization-band", nargs=2, type=float, default=[53.0, 59.0],
+                        help="partition utilization in percent, around the target of 56")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")

@@ -13,14 +13,16 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/pie_pipe/synth/pie_pipe.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/pie_pipe_flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
 
-# floorplan: 1,200 sites by 480 rows, core and die alike
-export DIE_AREA = 0 0 64.8 129.6
-export CORE_AREA = 0 0 64.8 129.6
+# floorplan: 1,280 sites by 512 rows, core and die alike
+export DIE_AREA = 0 0 69.12 138.24
+export CORE_AREA = 0 0 69.12 138.24
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pipe_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pipe_floorplan.tcl
@@ -31,13 +33,19 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pipe_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pins_clear.tcl
 
 # placement
-export PLACE_DENSITY = 0.66
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
-export HOLD_SLACK_MARGIN = 0.01
+export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
+
+# clock tree: repaired in the hook against port budgets taken from the built tree
+export CTS_ARGS = -max_skew 30 -max_sink_slew 70
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -18,13 +18,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 # synthesis
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/pie_top/synth/pie_top.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/pie_top_flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
 
-# floorplan in um, west to east a strip of 8.64, a column of 64.8, the spine of 53.568,
-# a column and a strip, and south to north four rows of 129.6 between margins of 12.096
-export DIE_AREA = 0 0 200.448 568.512
-export CORE_AREA = 0 0 200.448 568.35
+# floorplan in um, west to east a strip of 8.64, a column of 69.12, the spine of 54.432,
+# a column and a strip of 7.776, and south to north four rows of 138.24 between margins
+# of 12.096; the core stops at the last whole row
+export DIE_AREA = 0 0 209.088 603.072
+export CORE_AREA = 0 0 209.088 602.91
 export FLOORPLAN_EDGE_STRIP = 8.64
-export FLOORPLAN_SPINE = 53.568
+export FLOORPLAN_SPINE = 54.432
 export FLOORPLAN_END_MARGIN = 12.096
 export FLOORPLAN_CHANNEL = 8.64
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl

@@ -1,9 +1,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(VIEWS_SDC)
+set stage $::env(VIEWS_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# routed: extracted wires and the built tree, so that the port budgets count from it
+set spef $::env(RESULTS_DIR)/$stage.spef
+set routed [file exists $spef]
+if {$routed} {
+  read_spef $spef
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
+read_sdc $::env(VIEWS_SDC)
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
 
 # the top adds its own source latency
 set_clock_latency -source 0 [all_clocks]

@@ -81,3 +81,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 913 "$gates clock gates take scan_en on their test enable"
+
+# The constraints are read again, because lists of registers in them lost the flops that
+# were swapped and would leave the scan flops out of their exceptions.
+read_sdc $::env(FLOW_SDC_FILE)

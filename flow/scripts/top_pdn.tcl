@@ -4,6 +4,15 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# mesh straps every 25 um, VDD and VSS in turn, centred on the core
+proc mesh_offset {length} {
+  set straps [expr {int(floor($length / 25.0))}]
+  return [expr {0.1 * round(($length - 25.0 * ($straps - 1)) / 0.2)}]
+}
+set core [[ord::get_db_block] getCoreArea]
+set mesh_x [mesh_offset [ord::dbu_to_microns [$core dx]]]
+set mesh_y [mesh_offset [ord::dbu_to_microns [$core dy]]]
+
 # rails and straps for the spine, strips and margins, M7 over everything,
 # and an M8 and M9 mesh with each rail's straps 50 um apart under its bumps
 define_pdn_grid -name core -voltage_domains CORE
@@ -12,8 +21,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 25 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 25 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_x -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN pie_pipe ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 64800 129600 ) ;
+DIEAREA ( 0 0 ) ( 69120 138240 ) ;
 COMPONENTS 4 ;
     - u_ram0 fakeram_256x64 + FIRM ( 20000 10000 ) N ;
     - u_ram1 fakeram_256x64 + FIRM ( 20000 30000 ) N ;
@@ -18,23 +18,23 @@ PINS 6 ;
     - in_tdata[0] + NET in_tdata[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -120 -12 ) ( 120 12 )
-        + PLACED ( 64680 120012 ) N ;
+        + PLACED ( 69000 120012 ) N ;
     - out_tdata[0] + NET out_tdata[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + PLACED ( 64680 1012 ) N ;
+        + PLACED ( 69000 1012 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + PLACED ( 64680 64012 ) N ;
+        + PLACED ( 69000 64012 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + PLACED ( 64680 63012 ) N ;
+        + PLACED ( 69000 63012 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + PLACED ( 64680 62012 ) N ;
+        + PLACED ( 69000 62012 ) N ;
 END PINS
 NETS 5 ;
     - clk ( PIN clk ) ( held_reg CLK ) ( chain_reg CLK ) + USE SIGNAL ;

@@ -1,6 +1,25 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(REPORT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# extracted wires once routed, estimated ones before
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# the constraints as written, with port budgets from the tree once it is built
+set built [expr {[string index $stage 0] >= 4}]
+set ::clock_tree_built $built
+read_sdc $::env(SDC_FILE)
+if {$built} {
+  set_propagated_clock [all_clocks]
+  report_clock_skew
+}
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
@@ -24,6 +43,6 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * [$master getHeight]}]
 }
 set dbu [$block getDbUnitsPerMicron]
-puts [format "placed: wns_ns %.3f tns_ns %.3f hold_ns %.3f cells %d cell_area_um2 %.1f" \
+puts [format "$stage $::env(CORNERS): wns_ns %.3f tns_ns %.3f hold_ns %.3f cells %d cell_area_um2 %.1f" \
   [expr {$setup * 1e9}] [expr {$tns * 1e9}] [expr {$hold * 1e9}] \
   $cells [expr {double($area) / $dbu / $dbu}]]
