@@ -93,7 +93,7 @@ clock to output at the fast corner, early derate 33
 hold at the fast corner                          15
 ================================================ ========
 
-The pins sit on slots of 0.192 um along the 129.6 um edge. The input stream pins
+The pins sit on slots of 0.192 um along the 138.24 um edge. The input stream pins
 take the south 42 um and the output stream pins the north 35 um, so the farthest
 stream pin lies about 45 um along the edge from its passage mouth, or 55 um of wire
 with the strip. The middle group spreads about 16 um either side of ``clk``, 25 um of

@@ -1,7 +1,7 @@
 Phalarope-PIE integration
 =========================
 
-Phalarope-PIE is delivered as one hard block, ``pie_top``, of 200.016 x 568.512 um in
+Phalarope-PIE is delivered as one hard block, ``pie_top``, of 209.088 x 603.072 um in
 ASAP7. It converts T10 protection information for a 400 GbE RDMA NIC on sixteen 128-bit
 AXI4-Stream interfaces and is programmed through a 32-bit APB4 port. The block routes its
 signals on M1 to M7 and carries its own power mesh on M8 and M9, fed from bumps placed over
@@ -48,19 +48,21 @@ West and east pins sit on slots of 0.192 um, alternating between M4 and M6. Each
 pins are spread along its edge around the mouth of the passage through which the stream
 crosses its column, over about 40 um for one stream and about 75 um for two.
 
-=============== ============ ==================================== ====================================
-passage         y (um)       west edge                            east edge
-=============== ============ ==================================== ====================================
-south margin    0 to 12.096  ``trn_rx0`` in                       ``dma_tx0`` in
-channel 1       146.016      ``trn_tx0`` out, ``trn_rx1`` in      ``dma_rx0`` out, ``dma_tx1`` in
-channel 2       284.256      ``trn_tx1`` out, ``trn_rx2`` in,     ``dma_rx1`` out, ``dma_tx2`` in
-                             ``clk``
-channel 3       422.496      ``trn_tx2`` out, ``trn_rx3`` in      ``dma_rx2`` out, ``dma_tx3`` in
-north margin    556.416 to   ``trn_tx3`` out                      ``dma_rx3`` out
-                568.512
-=============== ============ ==================================== ====================================
+=============== ============== ================================== ==================================
+passage         y (um)         west edge                          east edge
+=============== ============== ================================== ==================================
+south margin    0 to 12.096    ``trn_rx0`` in                     ``dma_tx0`` in
+channel 1       150.336 to     ``trn_tx0`` out, ``trn_rx1`` in    ``dma_rx0`` out, ``dma_tx1`` in
+                158.976
+channel 2       297.216 to     ``trn_tx1`` out, ``trn_rx2`` in,   ``dma_rx1`` out, ``dma_tx2`` in
+                305.856        ``clk``
+channel 3       444.096 to     ``trn_tx2`` out, ``trn_rx3`` in    ``dma_rx2`` out, ``dma_tx3`` in
+                452.736
+north margin    590.976 to     ``trn_tx3`` out                    ``dma_rx3`` out
+                603.072
+=============== ============== ================================== ==================================
 
-The south-edge pins lie below the spine, between x = 73.008 and 127.008 um.
+The south-edge pins lie below the spine, between x = 77.76 and 132.192 um.
 
 Clocks
 ------

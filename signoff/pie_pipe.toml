@@ -53,3 +53,8 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.03, 2.0]
 output_ns = [-0.015, 2.0]
+
+[[allow]]
+what = "unread_input"
+names = ["desc_rsp_data[10]", "desc_rsp_data[11]", "desc_rsp_data[12]", "desc_rsp_data[13]", "desc_rsp_data[14]", "desc_rsp_data[15]", "desc_rsp_data[80]", "desc_rsp_data[81]", "desc_rsp_data[82]", "desc_rsp_data[83]", "desc_rsp_data[84]", "desc_rsp_data[85]", "desc_rsp_data[86]", "desc_rsp_data[87]", "desc_rsp_data[88]", "desc_rsp_data[89]", "desc_rsp_data[90]", "desc_rsp_data[91]", "desc_rsp_data[92]", "desc_rsp_data[93]", "desc_rsp_data[94]", "desc_rsp_data[95]", "desc_rsp_data[96]", "desc_rsp_data[97]", "desc_rsp_data[98]", "desc_rsp_data[99]", "desc_rsp_data[100]", "desc_rsp_data[101]", "desc_rsp_data[102]", "desc_rsp_data[103]", "desc_rsp_data[104]", "desc_rsp_data[105]", "desc_rsp_data[106]", "desc_rsp_data[107]", "desc_rsp_data[108]", "desc_rsp_data[109]", "desc_rsp_data[110]", "desc_rsp_data[111]", "desc_rsp_data[112]", "desc_rsp_data[113]", "desc_rsp_data[114]", "desc_rsp_data[115]", "desc_rsp_data[116]", "desc_rsp_data[117]", "desc_rsp_data[118]", "desc_rsp_data[119]", "desc_rsp_data[120]", "desc_rsp_data[121]", "desc_rsp_data[122]", "desc_rsp_data[123]", "desc_rsp_data[124]", "desc_rsp_data[125]", "desc_rsp_data[126]", "desc_rsp_data[127]", "in_tuser[50]", "in_tuser[51]", "in_tuser[52]", "in_tuser[53]", "in_tuser[54]", "in_tuser[55]", "in_tuser[56]", "in_tuser[57]", "in_tuser[58]", "in_tuser[59]", "in_tuser[60]", "in_tuser[61]", "in_tuser[62]", "in_tuser[63]"]
+reason = "reserved bits of the key entry and of the input tuser, which the specification leaves unread"
