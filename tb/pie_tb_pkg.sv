@@ -47,6 +47,8 @@ package pie_tb_pkg;
         byte unsigned received[$];
         longint       first_out_cycle = -1;
         bit           done            = 0;
+        bit           context_free    = 0;
+        longint       accept_cycle    = -1;
 
         function int output_bytes();
             return alternatives[0].data.size();
@@ -139,7 +141,8 @@ package pie_tb_pkg;
             end
         endfunction
 
-        // field 0 guard, 1 application tag, 2 reference tag, 3 escape with a bad guard and tag
+        // field 0 guard, 1 application tag, 2 reference tag, 3 escape with a bad guard and tag,
+        // 4 top byte of the reference tag
         function void corrupt(int pi_index, int field);
             int        at = pi_offsets[pi_index];
             bit [15:0] flip;
@@ -153,6 +156,7 @@ package pie_tb_pkg;
                     stream[at + 3] ^= flip[7:0];
                 end
                 2: stream[at + 7] ^= 8'h01;
+                4: stream[at + 4] ^= 8'h80;
                 default: begin
                     stream[at]     ^= 8'h5A;
                     stream[at + 2] = 8'hFF;

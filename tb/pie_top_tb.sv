@@ -216,6 +216,7 @@ module pie_top_tb;
     int              drop_percent[8] = '{default: 0};
     int              stall_percent[8] = '{default: 0};
     int              stall_left[8] = '{default: 0};
+    int              ready_period[8] = '{default: 0};
     bit              ready_hold[8] = '{default: 0};
 
     bit              held_valid[8] = '{default: 0};
@@ -292,6 +293,7 @@ module pie_top_tb;
         packet.context_read = result.context_read;
         packet.write_back   = result.write_back;
         expected = expect_packet(packet, result);
+        expected.context_free = !result.context_read && !result.write_back;
         queue_packet(packet, expected);
         return expected;
     endfunction
@@ -305,8 +307,9 @@ module pie_top_tb;
         expected      = expect_packet(packet, result);
         result        = models[packet.pipe].convert(second, packet.tuser, packet.bytes);
         expected.alternatives.push_back(result);
-        packet.context_read = 0;
-        packet.write_back   = 0;
+        packet.context_read   = 0;
+        packet.write_back     = 0;
+        expected.context_free = 1;
         queue_packet(packet, expected);
         return expected;
     endfunction
@@ -432,6 +435,7 @@ module pie_top_tb;
         if (moved) begin
             if (beat_index[p] == 0) begin
                 packet.first_accept_cycle = cycle;
+                packet.expected.accept_cycle = cycle;
                 key_reads[p >= 4]++;
                 if (packet.context_read)
                     context_reads[p]++;
@@ -504,6 +508,8 @@ module pie_top_tb;
             ready         = 0;
         end else if (drop_percent[p] > 0 && out_tready[p] && rng.chance(drop_percent[p]))
             ready = 0;
+        else if (ready_period[p] > 0 && cycle % ready_period[p] != 0)
+            ready = 0;
         out_tready[p] <= ready;
     endtask
 
@@ -516,12 +522,21 @@ module pie_top_tb;
         end
     endtask
 
+    // a finished packet may be caught only when it has no context access and its key read is done
     task automatic check_reset_abort();
         for (int p = 0; p < 8; p++) begin
-            int pending = expect_queue[p].size() + (expect_current[p] != null);
-            int allowed = current_input[p] != null;
-            if (pending > allowed)
-                fail($sformatf("bench: reset while a finished packet drains on %s", pipe_name(p)));
+            expected_packet pending[$] = expect_queue[p];
+            if (expect_current[p] != null)
+                pending.push_front(expect_current[p]);
+            foreach (pending[i]) begin
+                bit in_progress = current_input[p] != null && current_input[p].expected == pending[i];
+                bit settled     = pending[i].context_free && pending[i].accept_cycle >= 0
+                                  && cycle - pending[i].accept_cycle >= 12;
+                if (!in_progress && !settled) begin
+                    fail($sformatf("bench: reset while a finished packet drains on %s", pipe_name(p)));
+                    break;
+                end
+            end
         end
     endtask
 
@@ -1057,6 +1072,7 @@ module pie_top_tb;
         expected_packet tag_tx;
         expected_packet wrap_rx[2];
         expected_packet wrap_tx[2];
+        expected_packet lone;
 
         formats_keys(keys);
         set_ctrl(32'h0000_00FF);
@@ -1097,6 +1113,16 @@ module pie_top_tb;
         check_tags(wrap_rx[1], 4096, 0, 1, 32'h2000_0000, "receive wrap, second block");
         check_tags(wrap_tx[0], 512, 520, 8, 32'hFFFF_FFF8, "transmit wrap, first block");
         check_tags(wrap_tx[1], 512, 520, 8, 32'h0000_0000, "transmit wrap, second block");
+
+        // lone flow-start packets into idle pipes, the input format switching between pi and none
+        for (int n = 0; n < 4; n++) begin
+            for (int p = 0; p < 8; p++) begin
+                f = new_flow(p, n % 2 ? 2 : (p < 4 ? 5 : 7), 20 + n, 1, random_tag());
+                lone = send(f.take(f.remaining(), rng));
+            end
+            wait_drained();
+            wait_cycles(30);
+        end
         check_counters();
     endtask
 
@@ -1208,8 +1234,47 @@ module pie_top_tb;
                 endcase
             end
         end
+        wait_drained();
+
+        // a, b, a with the output taking one beat in sixteen, so that a's write-back is still
+        // outstanding at its next packet. b's context differs from a's in bit 2 alone, b writes
+        // nothing back, and its output guard type differs from a's.
+        for (int p = 3; p < 8; p += 4) begin
+            ready_period[p] = 16;
+            for (int i = 0; i < 2; i++) begin
+                a = new_flow(p, 2, 96 + i, 1, random_tag());
+                while (!a.finished()) begin
+                    int others = rng.chance(70) ? 1 : 2 * rng.below(2);
+                    expected = send(a.take(rng.chance(60) ? 16 : 16 * rng.range(2, 3), rng));
+                    for (int k = 0; k < others; k++) begin
+                        if (rng.chance(50))
+                            expected = send(raw_packet(p, KEY_DISABLED, (96 + i) ^ 4, 0, 0, rng.range(1, 16), rng));
+                        else
+                            expected = send(raw_packet(p, p < 4 ? 1 : 3, (96 + i) ^ 4, 1, 1, rng.range(1, 16), rng));
+                    end
+                end
+            end
+        end
+
+        // a packet that ends inside a pi field after mismatches, then a new flow whose first
+        // pi arrives whole and is clean
+        for (int p = 1; p < 8; p += 4) begin
+            for (int k = 0; k < 2; k++) begin
+                a = new_flow(p, KEY_MAIN, 40 + k, 1, random_tag());
+                b = new_flow(p, KEY_MAIN, 42 + k, 1, random_tag());
+                a.corrupt(0, k ? 4 : 0);
+                a.corrupt(0, 1);
+                expected = send(a.take_until(a.pi_offsets[0] + (k ? 6 : 3), rng));
+                expected = send(b.take(b.remaining(), rng));
+                if (expected.alternatives[0].tuser[18:16] != 3'b000)
+                    fail("bench: flow after a split pi expected to be clean");
+                expected = send(a.take(a.remaining(), rng));
+            end
+        end
 
         wait_drained();
+        for (int p = 0; p < 8; p++)
+            ready_period[p] = 0;
         check_counters();
     endtask
 
@@ -1237,6 +1302,7 @@ module pie_top_tb;
                 f.corrupt(1, 3);
                 f.corrupt(2, 1);
                 f.corrupt(2, 2);
+                f.corrupt(0, 4);
             end else begin
                 f.corrupt(1, 0);
                 f.corrupt(4, 1);
@@ -1245,6 +1311,7 @@ module pie_top_tb;
                 f.corrupt(12, 0);
                 f.corrupt(12, 1);
                 f.corrupt(15, 2);
+                f.corrupt(3, 4);
             end
             flows[p].push_back(f);
             f = new_flow(p, 12, 2, 1, random_tag());
@@ -1330,11 +1397,19 @@ module pie_top_tb;
             queue_mixed(flows[p], 15, 1200);
         end
         wait_drained();
+
+        // input gaps with a free output, so that the lookahead runs down to its last beat
         for (int p = 0; p < 8; p++) begin
             drop_percent[p]  = 0;
             stall_percent[p] = 0;
-            gap_percent[p]   = 0;
+            gap_percent[p]   = 50;
+            flows[p].delete();
+            flows[p].push_back(new_flow(p, keys[(p + 1) % keys.size()], 6, 1, random_tag()));
+            queue_mixed(flows[p], 5, 1500);
         end
+        wait_drained();
+        for (int p = 0; p < 8; p++)
+            gap_percent[p] = 0;
         check_counters();
     endtask
 
@@ -1427,7 +1502,10 @@ module pie_top_tb;
         bit             error;
         bit             aborted;
         bit             waiting;
+        longint         reopen;
         expected_packet expected;
+        expected_packet after_reset[$];
+        input_packet    long_packets[8];
 
         write_key(KEY_MAIN, main_key());
         write_key(2, make_key(0, 1, 0, 0, 1, 0, 3'b111, 16'h1234, 16'hFFFF, 32'h0));
@@ -1468,23 +1546,98 @@ module pie_top_tb;
                 wait_cycles(10);
                 for (int p = 0; p < 8; p++) begin
                     flow f = new_flow(p, KEY_MAIN, 50 + p, 1, random_tag());
-                    expected = send(flows[p].take(300, rng));
-                    expected = send(flows[p].take(200, rng));
+                    after_reset.push_back(send(flows[p].take(300, rng)));
+                    after_reset.push_back(send(flows[p].take(200, rng)));
                     expected = send(f.take(f.remaining(), rng));
+                    after_reset.push_back(expected);
                     if (expected.alternatives[0].passed)
                         fail("bench: new flow after reset expected to pass unchanged");
                 end
             end
         join
         apb_check(CTRL, 32'h0);
+        reopen = cycle;
         reenable(32'h0000_00FF);
         wait_drained();
+        foreach (after_reset[i])
+            if (after_reset[i].first_out_cycle < reopen)
+                fail($sformatf("%s: a packet left before CTRL enabled the pipe after a core reset",
+                               pipe_name(after_reset[i].pipe)));
         check_counters();
 
         // a short pulse, then CTRL written in the first apb cycle after it
         pulse_core_reset(2);
         apb_access(1, CTRL, 32'h0000_0011, 4'hF, data, error, aborted);
         apb_check(CTRL, error ? 32'h0 : 32'h0000_0011);
+
+        // resets while a held output keeps the last beat of a packet inside the pipe, swept over
+        // the packet length, each followed by a one-beat packet whose write-back is needed
+        reenable(32'h0000_0022);
+        for (int beats = 2; beats <= 13; beats++) begin
+            flow f;
+            ready_hold[1] = 1;
+            ready_hold[5] = 1;
+            for (int p = 1; p < 8; p += 4)
+                expected = send(raw_packet(p, KEY_MAIN, 70, 1, 1, 16 * beats, rng));
+            wait_cycles(60);
+            pulse_core_reset(6);
+            wait_cycles(8);
+            ready_hold[1] = 0;
+            ready_hold[5] = 0;
+            reenable(32'h0000_0022);
+            for (int p = 1; p < 8; p += 4) begin
+                f = new_flow(p, KEY_MAIN, 71, 1, random_tag());
+                expected = send(f.take(16, rng));
+                expected = send(raw_packet(p, KEY_MAIN, 72, 1, 1, 16, rng));
+                expected = send(f.take(f.remaining(), rng));
+            end
+            wait_drained();
+        end
+
+        // resets in the middle of a long packet that follows 0 to 7 short ones, each reset
+        // followed by a, b, a on the long packet's context
+        reenable(32'h0000_00FF);
+        for (int trial = 0; trial < 9; trial++) begin
+            flow f;
+            for (int p = 0; p < 8; p++) begin
+                f = new_flow(p, KEY_MAIN, 80 + p, 1, random_tag());
+                for (int k = 0; k < (trial + p) % 8; k++)
+                    expected = send(raw_packet(p, KEY_MAIN, 88 + p, 1, 1, 16, rng));
+                long_packets[p] = f.take(2560, rng);
+                expected = send(long_packets[p]);
+            end
+            waiting = 1;
+            for (int waited = 0; waiting && waited < 2000; waited++) begin
+                @(negedge clk);
+                waiting = 0;
+                for (int p = 0; p < 8; p++)
+                    if (current_input[p] != long_packets[p] || beat_index[p] < 20
+                        || beat_index[p] > long_packets[p].beats() - 20)
+                        waiting = 1;
+            end
+            if (waiting)
+                fail("bench: long packets never in progress together");
+            pulse_core_reset(6);
+            wait_cycles(8);
+            reenable(32'h0000_00FF);
+            for (int p = 0; p < 8; p++) begin
+                f = new_flow(p, KEY_MAIN, 80 + p, 1, random_tag());
+                expected = send(f.take(16, rng));
+                expected = send(raw_packet(p, KEY_MAIN, 88 + p, 1, 1, 16, rng));
+                expected = send(f.take(100, rng));
+            end
+            wait_drained();
+        end
+
+        // a core reset in test mode, where the reset pins drive the synchronizer outputs
+        test_mode = 1;
+        pulse_core_reset(8);
+        apb_check(CTRL, 32'h0);
+        reenable(32'h0000_00FF);
+        for (int p = 0; p < 8; p++)
+            expected = send(raw_packet(p, KEY_MAIN, 90 + p, 1, 1, 100, rng));
+        wait_drained();
+        test_mode = 0;
 
         reset_sweep(48);
         set_ctrl(32'h0000_00FF);
@@ -1689,6 +1842,7 @@ module pie_top_tb;
         expected_packet expected;
         expected_packet first;
         expected_packet second;
+        expected_packet held[8];
         bit [11:0] unmapped[$] = '{12'h008, 12'h00C, 12'h018, 12'h01C, 12'h034, 12'h03C, 12'h04C,
                                    12'h050, 12'h0FC, 12'h180, 12'h1FC, 12'h200, 12'h7F0, 12'hFFC};
 
@@ -1766,6 +1920,19 @@ module pie_top_tb;
                 if (models[p].error_count[c] == 0)
                     fail("bench: a counter stayed at zero");
 
+        // packets presented to disabled pipes wait at the input ports, outside the pipes, until
+        // CTRL enables them
+        set_ctrl(32'h0000_0100);
+        for (int p = 0; p < 8; p++)
+            held[p] = send(raw_packet(p, KEY_MAIN, 9, 1, 1, 64, rng));
+        wait_cycles(300);
+        for (int p = 0; p < 8; p++)
+            if (held[p].first_out_cycle >= 0)
+                fail($sformatf("a packet left the disabled pipe %s", pipe_name(p)));
+        apb_check(STATUS, 32'h0);
+        set_ctrl(32'h0000_01FF);
+        wait_drained();
+
         // a pipe disabled in mid-packet finishes that packet and holds the next
         f = new_flow(5, KEY_MAIN, 8, 2, random_tag());
         first = send(f.take(2000, rng));
@@ -1800,18 +1967,53 @@ module pie_top_tb;
         write_key(KEY_MAIN, main_key());
         set_ctrl(32'h0000_00FF);
         for (int p = 0; p < 8; p++) begin
-            int latency;
-            wait_cycles(60);
-            f = new_flow(p, KEY_MAIN, 30, 1, random_tag());
-            packet = f.take(64, rng);
-            expected = send(packet);
-            wait_drained();
-            latency = int'(expected.first_out_cycle - packet.first_accept_cycle) - 10;
-            $display("descriptor latency %s %0d cycles", pipe_name(p), latency);
-            if (latency > worst)
-                worst = latency;
+            for (int t = 0; t < 3; t++) begin
+                int latency;
+                wait_cycles(60 + t);
+                f = new_flow(p, KEY_MAIN, 30, 1, random_tag());
+                packet = f.take(64, rng);
+                expected = send(packet);
+                wait_drained();
+                latency = int'(expected.first_out_cycle - packet.first_accept_cycle) - 10;
+                $display("descriptor latency %s %0d cycles", pipe_name(p), latency);
+                if (latency != 7)
+                    fail($sformatf("%s: first output beat %0d cycles after the first input beat, expected 17",
+                                   pipe_name(p), latency + 10));
+                if (latency > worst)
+                    worst = latency;
+            end
         end
         $display("FIGURE descriptor_cycles %0d", worst);
+
+        // after a lone lookup of pipe 1 (or 3) of a direction, pipes 1 and 2 (or 3 and 0) starting
+        // in one cycle are served in round robin order, pipe 2 (or 0) first
+        for (int d = 0; d < 2; d++) begin
+            for (int r = 0; r < 2; r++) begin
+                int             served = 4 * d + (r ? 3 : 1);
+                int             next   = 4 * d + (r ? 0 : 2);
+                input_packet    pair[2];
+                expected_packet pair_out[2];
+                longint         target;
+                wait_cycles(40);
+                f = new_flow(served, KEY_MAIN, 32, 1, random_tag());
+                expected = send(f.take(64, rng));
+                wait_drained();
+                wait_cycles(40);
+                target = cycle + 2;
+                for (int i = 0; i < 2; i++) begin
+                    f = new_flow(i ? next : served, KEY_MAIN, 33, 1, random_tag());
+                    pair[i] = f.take(64, rng);
+                    pair[i].start_cycle = target;
+                    pair_out[i] = send(pair[i]);
+                end
+                wait_drained();
+                if (pair[0].first_accept_cycle != pair[1].first_accept_cycle)
+                    fail("bench: round robin pair accepted in different cycles");
+                else if (pair_out[1].first_out_cycle >= pair_out[0].first_out_cycle)
+                    fail($sformatf("%s was not served before %s, which had been served last",
+                                   pipe_name(next), pipe_name(served)));
+            end
+        end
 
         // four pipes of one direction in one cycle, with a key write among their lookups
         load_key_data(probe_key(3));
