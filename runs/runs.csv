@@ -12,3 +12,4 @@ pipe_route_2,2026-12-20,cf5f0b0+,pie_pipe,6_final,0.026,0.000,0.009,1,0,4129.0,,
 pipe_route_3,2026-12-20,cf5f0b0+,pie_pipe,6_final,0.030,0.000,0.009,0,0,4128.3,,24388,placement density 0.60 (0.62 and 0.60 tried to global route); tightest area 94%
 pipe_route_4,2026-12-20,cf5f0b0+,pie_pipe,6_final,0.047,0.000,0.012,0,0,4209.3,59.2,25360,hold margin 15 ps (20 ps took 5131 hold buffers and 31 ps of setup); sign-off slack electrical clocks pass: setup +0.058 hold +0.012 skew 15 ps slew 24.7 ps
 top_place_7,2026-12-20,cf5f0b0+,pie_top,3_place,0.018,0.000,0.007,13283,,6787.1,68.6,46547,routed partition views; constraints read again after the scan swap (committed SDC read -0.128 on rst_n to the counters before); 0 edges short of raw tracks; 1 track at 0.05
+signoff_pipe_1,2026-12-20,f9abbf8+,pie_pipe,signoff,0.058,0.000,0.012,0,0,4209.3,59.2,25360,sign-off command whole: SIGNOFF PASS after the reserved inputs were allowed (first run failed structure and record)

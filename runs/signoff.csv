@@ -1,0 +1,17 @@
+name,figure,value
+pie_pipe,bench_descriptor_cycles,7
+pie_pipe,bench_min_direction_gbps,494.66
+pie_pipe,bench_steady_end_ns,5164
+pie_pipe,bench_steady_start_ns,1164
+pie_pipe,cell_area_um2,4209.29
+pie_pipe,core_area_um2,9555.15
+pie_pipe,die_area_um2,9555.15
+pie_pipe,excepted_endpoints,0
+pie_pipe,exceptions,2
+pie_pipe,hold_slack_ns,0.012445
+pie_pipe,period_ns,1
+pie_pipe,power_mw,21.1505
+pie_pipe,setup_slack_ns,0.057526
+pie_pipe,synth_cells,20263
+pie_pipe,timed_endpoints,26030
+pie_pipe,wire_length_um,134512
