@@ -129,8 +129,12 @@ module pie_apb (
             for (int b = 0; b < 4; b++) begin
                 if (select_scratch && pstrb[b])
                     scratch[8*b +: 8] <= pwdata[8*b +: 8];
-                if (select_key_data && pstrb[b])
-                    key_data[32*word[1:0] + 8*b +: 8] <= pwdata[8*b +: 8];
+            end
+            for (int w = 0; w < 4; w++) begin
+                for (int b = 0; b < 4; b++) begin
+                    if (select_key_data && word[1:0] == w[1:0] && pstrb[b])
+                        key_data[32*w + 8*b +: 8] <= pwdata[8*b +: 8];
+                end
             end
         end
     end
