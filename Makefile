@@ -59,3 +59,8 @@ $(BUILD)/sim/verilator/%.log: $(BUILD)/sim/verilator/bench
 
 sim-verilator: $(foreach run,$(BENCH_RUNS),$(BUILD)/sim/verilator/$(run).log)
 sim: sim-simulator sim-verilator
+
+# every check of a landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

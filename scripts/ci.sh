@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# the checks that every landing must pass, as 'make ci' runs them
+set -u
+cd "$(dirname "$0")/.."
+export CI_THREADS="${CI_THREADS:-8}"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+verdict() {
+    # a signoff run passes here when it ends in PASS, OPEN or PARTIAL and exits 0
+    local log="$1"
+    shift
+    "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] || return 1
+    tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+mkdir -p build/ci
+
+step "pie_pipe function" verdict build/ci/pipe_function.log \
+    signoff run signoff/pie_pipe.toml --only lock,design,bench,mutants -j "$CI_THREADS" --out build/signoff/ci_pie_pipe
+step "pie_top function" verdict build/ci/top_function.log \
+    signoff run signoff/pie_top.toml --only lock,design,bench -j "$CI_THREADS" --out build/signoff/ci_pie_top
+step "pie_pipe placement" make ci-place-pipe
+step "pie_pipe equivalence" make eq-pipe
+step "pie_pipe early" verdict build/ci/pipe_early.log \
+    signoff run signoff/pie_pipe.toml --early build/pie_pipe/place/3_3_place_gp.def
+step "pie_top synthesis" make synth-top
+step "pie_top early" verdict build/ci/top_early.log \
+    signoff run signoff/pie_top.toml --early build/pie_top/synth/pie_top.v
+step "floorplan check" make check-floorplan-pipe
+
+echo
+for name in "${failures[@]+"${failures[@]}"}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
