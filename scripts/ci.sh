@@ -47,6 +47,8 @@ step "pie_top synthesis" make synth-top
 step "pie_top early" verdict build/ci/top_early.log \
     signoff run signoff/pie_top.toml --early build/pie_top/synth/pie_top.v
 step "floorplan check" make check-floorplan-pipe
+step "placement checks fail on bad inputs" make ci-place-pipe-bad
+step "floorplan check fails on a bad input" make check-floorplan-bad
 
 echo
 for name in "${failures[@]+"${failures[@]}"}"; do
