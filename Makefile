@@ -21,6 +21,7 @@ bench_passed = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep 
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 all: synth-pipe synth-top
 

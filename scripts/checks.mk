@@ -1,0 +1,127 @@
+include tools/checks.mk
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_SCRIPTS := scripts
+
+# inputs: the final views of each level once they exist, else the placed ones
+check_view = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).$(2)) $(BUILD)/$(1)/place/3_place.$(2))
+CHECK_PIPE_NETLIST ?= $(call check_view,pie_pipe,v)
+CHECK_PIPE_DEF ?= $(call check_view,pie_pipe,def)
+CHECK_PIPE_SPEF ?= $(wildcard $(BUILD)/pie_pipe/final/pie_pipe.spef)
+CHECK_TOP_NETLIST ?= $(call check_view,pie_top,v)
+CHECK_TOP_DEF ?= $(call check_view,pie_top,def)
+CHECK_TOP_SPEF ?= $(wildcard $(BUILD)/pie_top/final/pie_top.spef)
+CHECK_PIPE_LEF ?= $(BUILD)/pie_pipe/views/pie_pipe.lef
+CHECK_PIPE_TYPICAL ?= $(BUILD)/pie_pipe/views/pie_pipe_typical.lib
+CHECK_PIPE_REPORT ?= $(BUILD)/signoff/pie_pipe/report.json
+CHECK_TOP_REPORT ?= $(BUILD)/signoff/pie_top/report.json
+CHECK_UTILIZATION_BAND ?= $(or $(PIPE_UTILIZATION_BAND),53 59)
+
+# check_log NAME COMMAND: the output goes to the terminal and to NAME.log
+define check_log
+mkdir -p $(CHECK_DIR)
+$(2) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; cat $(CHECK_DIR)/$(1).log; exit $$status
+endef
+
+# bad_case NAME COMMAND PATTERN: the command must fail, and for the reason that PATTERN shows
+define bad_case
+mkdir -p $(CHECK_DIR)/bad
+! { $(2); } > $(CHECK_DIR)/bad/$(1).log 2>&1 || { cat $(CHECK_DIR)/bad/$(1).log; echo "$(1): the bad case passed"; exit 1; }
+grep -E '$(3)' $(CHECK_DIR)/bad/$(1).log || { cat $(CHECK_DIR)/bad/$(1).log; echo "$(1): the bad case failed for another reason"; exit 1; }
+endef
+
+.PHONY: checks checks-bad check-scan-pipe check-scan-top check-scan-bad check-xcheck check-xcheck-netlist \
+    check-xcheck-bad check-cells check-cells-bad check-channels check-channels-bad check-sram check-sram-bad \
+    check-power check-power-bad check-ir check-ir-bad
+
+checks: check-scan-pipe check-scan-top check-xcheck check-xcheck-netlist check-cells check-channels check-sram \
+    check-power check-ir
+checks-bad: check-scan-bad check-xcheck-bad check-cells-bad check-channels-bad check-sram-bad check-power-bad \
+    check-ir-bad
+
+# scan shift through every chain
+check-scan-pipe: $(CHECK_MODELS)
+	$(call check_log,scan_pipe,python3 $(CHECK_SCRIPTS)/scan_flush.py pie_pipe $(CHECK_PIPE_NETLIST) \
+	    --models $(CHECK_MODELS) --work $(CHECK_DIR)/scan_pipe --simulate '$(CHECK_SIMULATE)')
+
+check-scan-top: $(CHECK_MODELS)
+	$(call check_log,scan_top,python3 $(CHECK_SCRIPTS)/scan_flush.py pie_top $(CHECK_TOP_NETLIST) \
+	    --block $(CHECK_PIPE_NETLIST) --models $(CHECK_MODELS) --work $(CHECK_DIR)/scan_top --simulate '$(CHECK_SIMULATE)')
+
+# one scan flop whose enable is tied off
+check-scan-bad: $(CHECK_MODELS)
+	mkdir -p $(CHECK_DIR)/bad/scan
+	sed -f tests/cases/pie_pipe_scan_enable_cut.sed $(CHECK_PIPE_NETLIST) > $(CHECK_DIR)/bad/scan/pie_pipe.v
+	! cmp -s $(CHECK_PIPE_NETLIST) $(CHECK_DIR)/bad/scan/pie_pipe.v
+	$(call bad_case,scan,python3 $(CHECK_SCRIPTS)/scan_flush.py pie_pipe $(CHECK_DIR)/bad/scan/pie_pipe.v \
+	    --models $(CHECK_MODELS) --work $(CHECK_DIR)/bad/scan --simulate '$(CHECK_SIMULATE)',[1-9][0-9]* wrong)
+
+# control outputs known after reset, four states
+check-xcheck:
+	$(call check_log,xcheck_rtl,python3 $(CHECK_SCRIPTS)/xcheck.py --work $(CHECK_DIR)/xcheck_rtl \
+	    --simulate '$(CHECK_SIMULATE)')
+
+check-xcheck-netlist: $(CHECK_MODELS)
+	$(call check_log,xcheck_netlist,python3 $(CHECK_SCRIPTS)/xcheck.py --netlist $(CHECK_TOP_NETLIST) \
+	    --block $(CHECK_PIPE_NETLIST) --models $(CHECK_MODELS) --work $(CHECK_DIR)/xcheck_netlist \
+	    --simulate '$(CHECK_SIMULATE)')
+
+# the output slices' valid bit without its reset
+check-xcheck-bad:
+	rm -rf $(CHECK_DIR)/bad/xcheck && mkdir -p $(CHECK_DIR)/bad/xcheck/rtl
+	cp rtl/*.sv $(CHECK_DIR)/bad/xcheck/rtl
+	sed -f tests/cases/pie_axis_slice_lost_reset.sed rtl/pie_axis_slice.sv > $(CHECK_DIR)/bad/xcheck/rtl/pie_axis_slice.sv
+	$(call bad_case,xcheck,python3 $(CHECK_SCRIPTS)/xcheck.py --rtl $(CHECK_DIR)/bad/xcheck/rtl \
+	    --work $(CHECK_DIR)/bad/xcheck --simulate '$(CHECK_SIMULATE)',tvalid=x)
+
+# SLVT share and flops behind a clock gate, for the chip
+check-cells:
+	$(call check_log,cells,python3 $(CHECK_SCRIPTS)/check_cells.py --partition $(CHECK_PIPE_NETLIST) \
+	    --top $(CHECK_TOP_NETLIST))
+
+check-cells-bad:
+	$(call bad_case,cells,python3 $(CHECK_SCRIPTS)/check_cells.py --partition tests/cases/pie_pipe_slvt_ungated.v,SLVT is .* above)
+	grep -q 'behind a clock gate, below' $(CHECK_DIR)/bad/cells.log
+
+# channels between partitions and the partition's utilization
+check-channels:
+	$(call check_log,channels,python3 $(CHECK_SCRIPTS)/check_channels.py --top-def $(CHECK_TOP_DEF) \
+	    --top-config flow/pie_top/config.mk --partition-lef $(CHECK_PIPE_LEF) --partition-def $(CHECK_PIPE_DEF) \
+	    --partition-config flow/pie_pipe/config.mk --utilization-band $(CHECK_UTILIZATION_BAND))
+
+check-channels-bad:
+	$(call bad_case,channels,python3 $(CHECK_SCRIPTS)/check_channels.py --top-def tests/cases/pie_top_bad_channels.def \
+	    --top-config flow/pie_top/config.mk --partition-lef tests/cases/pie_pipe_outline.lef \
+	    --partition-def tests/cases/pie_pipe_bad_floorplan.def --partition-config flow/pie_pipe/config.mk,um wide)
+	grep -q 'holds 1 cells' $(CHECK_DIR)/bad/channels.log
+
+# SRAM enable cycles against access cycles in the power workloads
+check-sram: $(BUILD)/sim/verilator/bench
+	$(call check_log,sram,python3 $(CHECK_SCRIPTS)/sram_enables.py --bench $< --work $(CHECK_DIR)/sram)
+
+check-sram-bad:
+	$(call bad_case,sram,python3 $(CHECK_SCRIPTS)/sram_enables.py --log idle=tests/cases/sram_enables_idle_bad.log \
+	    --workloads idle,enabled 2 cycles for 0 accesses)
+
+# standard-cell power of the workloads, from the activity of each layout's own netlist
+check-power: $(CHECK_MODELS)
+	$(call check_log,power,python3 $(CHECK_SCRIPTS)/power.py --pipe-netlist $(basename $(CHECK_PIPE_DEF)).v \
+	    --pipe-db $(CHECK_PIPE_DEF) $(if $(CHECK_PIPE_SPEF),--pipe-spef $(CHECK_PIPE_SPEF)) \
+	    --top-netlist $(basename $(CHECK_TOP_DEF)).v --top-db $(CHECK_TOP_DEF) \
+	    $(if $(CHECK_TOP_SPEF),--top-spef $(CHECK_TOP_SPEF)) --partition-lib $(CHECK_PIPE_TYPICAL) \
+	    --partition-lef $(CHECK_PIPE_LEF) --models $(CHECK_MODELS) --threads $(CHECK_THREADS) \
+	    --session '$(CHECK_POWER_SESSION)' --work $(CHECK_DIR)/power)
+
+check-power-bad:
+	$(call bad_case,power,python3 $(CHECK_SCRIPTS)/power.py --table tests/cases/power_idle_high.tsv,idle standard-cell power)
+
+# static IR drop of both levels at 1.25 times full-load power
+check-ir:
+	$(call check_log,ir,python3 $(CHECK_SCRIPTS)/ir_budget.py --partition-report $(CHECK_PIPE_REPORT) \
+	    --top-report $(CHECK_TOP_REPORT) --partition-limits signoff/pie_pipe.limits.toml \
+	    --top-limits signoff/pie_top.limits.toml)
+
+check-ir-bad:
+	$(call bad_case,ir,python3 $(CHECK_SCRIPTS)/ir_budget.py --partition-report tests/cases/ir_pie_pipe_report.json \
+	    --top-report tests/cases/ir_pie_top_report.json --partition-limits signoff/pie_pipe.limits.toml \
+	    --top-limits signoff/pie_top.limits.toml,VDD: .* over 3%)
