@@ -1,5 +1,6 @@
 module pie_axis_slice #(
-    parameter int WIDTH = 209
+    parameter int               WIDTH = 209,
+    parameter logic [WIDTH-1:0] RESET_MASK = '0
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -35,9 +36,11 @@ module pie_axis_slice #(
         end
     end
 
-    // data
+    // data, with the control bits of RESET_MASK cleared by reset so that they are never unknown
     always_ff @(posedge clk) begin
-        if (advance && spare_valid)
+        if (!rst_n)
+            out_data <= out_data & ~RESET_MASK;
+        else if (advance && spare_valid)
             out_data <= spare_data;
         else if (advance && accept)
             out_data <= in_data;

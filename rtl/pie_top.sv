@@ -126,6 +126,7 @@ module pie_top (
 
     localparam int IN_WIDTH = 209;
     localparam int OUT_WIDTH = 177;
+    localparam logic [OUT_WIDTH-1:0] OUT_CONTROL = OUT_WIDTH'(1) << 144;
 
     logic                          core_rst_n;
     logic                          core_early_rst_n;
@@ -328,7 +329,8 @@ module pie_top (
         end
 
         pie_axis_slice #(
-            .WIDTH (OUT_WIDTH)
+            .WIDTH      (OUT_WIDTH),
+            .RESET_MASK (OUT_CONTROL)
         ) u_out_slice (
             .clk       (clk),
             .rst_n     (core_rst_n),
