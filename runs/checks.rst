@@ -215,3 +215,15 @@ Not checked
 
 The top was checked before its clock tree and routing. No check ran on a final top
 netlist, and no SPEF was read.
+
+After the first run
+-------------------
+
+The output slices now clear ``tlast`` in reset (commit e3e7bf3), and ``check-xcheck`` on
+the RTL then passed: every control output was known in the 2,000 cycles after reset, with
+127 output beats seen. ``check-xcheck-bad`` still failed on its bad case (``tvalid`` unknown
+on all eight outputs). The netlist form of the check has not been run again, since the top
+has not been laid out from that RTL yet. Its other finding stands: ``scan_out[2:0]`` are
+unknown in functional mode until the last flip-flop of each of those chains is first
+loaded, because those flip-flops hold data and have no reset. They are test outputs,
+defined only in shift mode, and are listed as open.
