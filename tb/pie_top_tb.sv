@@ -39,10 +39,20 @@ module pie_top_tb;
         forever #(period_ns / 2.0) clk = ~clk;
     end
 
-    // pclk runs at 10 ns with an odd phase against clk
+    // pclk runs at 10 ns with an odd phase against clk. A timed access stretches one low phase
+    // to move the phase, which the asynchronous apb side must take.
+    real pclk_stretch_ns = 0.0;
+
     initial begin
         #3.37;
-        forever #5.0 pclk = ~pclk;
+        forever begin
+            #5.0 pclk = 1;
+            #5.0 pclk = 0;
+            if (pclk_stretch_ns > 0.0) begin
+                #(pclk_stretch_ns);
+                pclk_stretch_ns = 0.0;
+            end
+        end
     end
 
     // stream index 0 to 3 for receive pipes, 4 to 7 for transmit pipes
@@ -618,6 +628,7 @@ module pie_top_tb;
     bit [31:0]   result_data = 0;
     bit          result_error = 0;
     bit          result_aborted = 0;
+    realtime     apb_setup_ns = 0;
 
     always @(posedge pclk) begin
         // no pready while presetn is asserted
@@ -637,6 +648,7 @@ module pie_top_tb;
             case (apb_phase)
                 0: if (apb_start) begin
                     apb_start = 0;
+                    apb_setup_ns = $realtime;
                     apb_psel    <= 1;
                     apb_penable <= 0;
                     apb_pwrite  <= request_write;
@@ -714,6 +726,21 @@ module pie_top_tb;
         apb_read(address, data, expect_error);
         if (data !== expected)
             fail($sformatf("apb read of %h: %h, expected %h", address, data, expected));
+    endtask
+
+    // the next access starts on a pclk rising edge at the given time
+    task automatic apb_at(realtime when);
+        realtime gap;
+        int      cycles;
+        @(posedge pclk);
+        gap = when - $realtime - 10.0;
+        if (gap < 0.0) begin
+            fail($sformatf("bench: timed access at %0.3f ns is too late", when));
+            return;
+        end
+        cycles = int'($floor(gap / 10.0));
+        pclk_stretch_ns = gap - 10.0 * real'(cycles);
+        repeat (cycles + 1) @(negedge pclk);
     endtask
 
     task automatic load_key_data(key_t key);
@@ -1727,9 +1754,96 @@ module pie_top_tb;
         apb_check(SCRATCH, 32'h0);
     endtask
 
-    task automatic bist_wait(bit expect_pass);
+    task automatic bist_finish(bit expect_refused);
         bit [31:0] status;
         int        polls = 0;
+        do begin
+            wait_cycles(200);
+            apb_read(BIST_STATUS, status);
+            polls++;
+        end while (status[0] && polls < 100);
+        if (status[3:0] !== {1'b1, expect_refused, 2'b10})
+            fail($sformatf("BIST_STATUS %h at the end of BIST", status));
+        apb_check(BIST_FAIL, 32'h0);
+        apb_check(CTRL, 32'h0);
+        bist_runs++;
+        for (int k = 0; k < 256; k++) begin
+            key_table[k] = decode_key('0);
+            key_known[k] = 1;
+        end
+        for (int p = 0; p < 8; p++)
+            models[p].bist();
+    endtask
+
+    task automatic bist_start(output realtime start_ns);
+        bit [31:0] status;
+        apb_write(BIST_CTRL, 32'h1);
+        start_ns = apb_setup_ns;
+        apb_read(BIST_STATUS, status);
+        if (status[3:0] !== 4'b0001)
+            fail($sformatf("BIST_STATUS %h just after an accepted start", status));
+    endtask
+
+    function automatic int bist_offset(realtime start_ns);
+        return int'((apb_setup_ns - start_ns) / period_ns);
+    endfunction
+
+    // starts in the last cycles of a bist run. Reads timed against the start find the last
+    // cycle that reads as running, one bisection per run. A start one and two cycles before it
+    // must then be refused, and the run must end once, as the access counts show.
+    task automatic bist_end_starts();
+        realtime   start_ns;
+        bit [31:0] status;
+        int        running_offset = -1;
+        int        done_offset = -1;
+        int        middle;
+        int        polls = 0;
+
+        bist_start(start_ns);
+        apb_at(start_ns + real'(BIST_ACCESSES - 200) * period_ns);
+        do begin
+            apb_read(BIST_STATUS, status);
+            if (status[0])
+                running_offset = bist_offset(start_ns);
+            else
+                done_offset = bist_offset(start_ns);
+            polls++;
+        end while (status[0] && polls < 2000);
+        if (running_offset < 0 || done_offset < 0) begin
+            fail("bench: end of BIST not bracketed by reads");
+            return;
+        end
+        bist_finish(0);
+
+        while (done_offset - running_offset > 1) begin
+            middle = (running_offset + done_offset) / 2;
+            bist_start(start_ns);
+            apb_at(start_ns + real'(middle) * period_ns);
+            apb_read(BIST_STATUS, status);
+            if (bist_offset(start_ns) != middle)
+                fail("bench: timed read off its cycle");
+            if (status[0])
+                running_offset = middle;
+            else
+                done_offset = middle;
+            bist_finish(0);
+        end
+
+        for (int back = 2; back >= 1; back--) begin
+            bist_start(start_ns);
+            apb_at(start_ns + real'(running_offset - back) * period_ns);
+            apb_write(BIST_CTRL, 32'h1);
+            if (bist_offset(start_ns) != running_offset - back)
+                fail("bench: timed start off its cycle");
+            apb_read(BIST_STATUS, status);
+            if (status[2] !== 1'b1)
+                fail($sformatf("BIST start %0d cycles before the end of BIST: BIST_STATUS %h", back, status));
+            bist_finish(1);
+        end
+    endtask
+
+    task automatic bist_wait();
+        bit [31:0] status;
         apb_read(BIST_STATUS, status);
         if (status[0] !== 1'b1 || status[1] !== 1'b0)
             fail($sformatf("BIST_STATUS %h just after an accepted start", status));
@@ -1744,23 +1858,7 @@ module pie_top_tb;
         apb_read(BIST_STATUS, status);
         if (status[2] !== 1'b1 || status[0] !== 1'b1)
             fail($sformatf("BIST_STATUS %h after a start during BIST", status));
-
-        do begin
-            wait_cycles(500);
-            apb_read(BIST_STATUS, status);
-            polls++;
-        end while (status[0] && polls < 40);
-        if (status[1:0] !== 2'b10 || status[3] !== expect_pass)
-            fail($sformatf("BIST_STATUS %h at the end of BIST", status));
-        apb_check(BIST_FAIL, 32'h0);
-        apb_check(CTRL, 32'h0);
-        bist_runs++;
-        for (int k = 0; k < 256; k++) begin
-            key_table[k] = decode_key('0);
-            key_known[k] = 1;
-        end
-        for (int p = 0; p < 8; p++)
-            models[p].bist();
+        bist_finish(1);
     endtask
 
     task automatic test_bist();
@@ -1811,7 +1909,8 @@ module pie_top_tb;
 
         // accepted once every pipe is idle and disabled
         apb_write(BIST_CTRL, 32'h1);
-        bist_wait(1);
+        bist_wait();
+        bist_end_starts();
 
         // every key reads as invalid afterwards, and every context too
         set_ctrl(32'h0000_00FF);
@@ -1844,7 +1943,10 @@ module pie_top_tb;
         expected_packet second;
         expected_packet held[8];
         bit [11:0] unmapped[$] = '{12'h008, 12'h00C, 12'h018, 12'h01C, 12'h034, 12'h03C, 12'h04C,
-                                   12'h050, 12'h0FC, 12'h180, 12'h1FC, 12'h200, 12'h7F0, 12'hFFC};
+                                   12'h050, 12'h0FC, 12'h180, 12'h1FC, 12'h200, 12'h7F0, 12'hFFC,
+                                   12'h002, 12'h006, 12'h013, 12'h021, 12'h02E};
+        bit [11:0] walk[$] = '{12'h220, 12'h404, 12'h430, 12'h440, 12'h444, 12'h500, 12'h600,
+                               12'h810, 12'h900, 12'hC00};
 
         // apb-domain registers
         apb_check(ID, ID_VALUE);
@@ -1871,6 +1973,26 @@ module pie_top_tb;
             apb_check(unmapped[i], 32'h0, 1);
             apb_write(unmapped[i], 32'hFFFF_FFFF, 1);
         end
+
+        // every address bit alone and some pairs, mapped ones read as their own register
+        for (int b = 2; b < 12; b++)
+            walk.push_back(12'(1 << b));
+        foreach (walk[i]) begin
+            case (walk[i])
+                SCRATCH:   apb_check(SCRATCH, 32'h6622_8844);
+                CTRL:      apb_check(CTRL, 32'h0);
+                KEY_DATA0: apb_check(KEY_DATA0, 32'hFF02_0304);
+                BIST_CTRL: apb_check(BIST_CTRL, 32'h0, 1);
+                ERR_COUNT: apb_check(ERR_COUNT, 32'h0);
+                default: begin
+                    apb_check(walk[i], 32'h0, 1);
+                    apb_write(walk[i], 32'hFFFF_FFFF, 1);
+                end
+            endcase
+        end
+        apb_check(ID, ID_VALUE);
+        for (int w = 0; w < 4; w++)
+            apb_check(KEY_DATA0 + 12'(4 * w), (32'h0102_0304 * 32'(w + 1)) | (32'hFF00_0000 >> (8 * w)));
         apb_write(STATUS, 32'h1, 1);
         apb_write(BIST_STATUS, 32'h1, 1);
         apb_write(BIST_FAIL, 32'h1, 1);
