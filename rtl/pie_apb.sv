@@ -125,7 +125,7 @@ module pie_apb (
         if (!rst_n) begin
             scratch <= 32'h0000_0000;
             key_data <= '0;
-        end else if (access && pwrite) begin
+        end else if (access && pwrite && !error_now) begin
             for (int b = 0; b < 4; b++) begin
                 if (select_scratch && pstrb[b])
                     scratch[8*b +: 8] <= pwdata[8*b +: 8];
