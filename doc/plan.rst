@@ -513,8 +513,15 @@ is the OR of these terms:
 - BIST running
 - the core reset asserted, and the four cycles after it
 - the gate override (CTRL[8]), a core-domain register written through the handshake
+- ``tvalid`` of the pipe's input stream at the top's port, so that the first beat into an
+  idle pipe loses no cycle to the rule below and the request still leaves 3 cycles after
+  the beat is accepted
+- the pipe's ``out_tvalid``, so that an output transfer, whose ``out_tready`` goes straight
+  into the egress register's enable, never meets a stopped clock
 
 BIST's idle check uses the same terms, and a start is refused while any beat is in a pipe.
+Error events are counted only in a cycle after one in which the pipe's gate was open, so
+an event held over a stopped clock counts once.
 
 ======================== ================================================================
 unit gate                open while
