@@ -38,7 +38,7 @@ mkdir -p build/ci
 step "pie_pipe function" verdict build/ci/pipe_function.log \
     signoff run signoff/pie_pipe.toml --only lock,design,bench,mutants -j "$CI_THREADS" --out build/signoff/ci_pie_pipe
 step "pie_top function" verdict build/ci/top_function.log \
-    signoff run signoff/pie_top.toml --only lock,design,bench -j "$CI_THREADS" --out build/signoff/ci_pie_top
+    signoff run signoff/pie_top.toml --only lock,design,bench,mutants -j "$CI_THREADS" --out build/signoff/ci_pie_top
 step "pie_pipe placement" make ci-place-pipe
 step "pie_pipe equivalence" make eq-pipe
 step "pie_pipe early" verdict build/ci/pipe_early.log \
