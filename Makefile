@@ -65,3 +65,24 @@ sim: sim-simulator sim-verilator
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# hand-off views of both levels; the top's own LEF and Liberty are not written yet
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(BUILD)/pie_pipe/final/pie_pipe.gds $(BUILD)/pie_pipe/views/pie_pipe.lef $(BUILD)/pie_top/final/pie_top.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/pie_pipe $(HANDOFF)/pie_top
+	cp $(BUILD)/pie_pipe/final/pie_pipe.gds $(BUILD)/pie_pipe/final/pie_pipe.v $(BUILD)/pie_pipe/place/6_final.spef \
+	    $(BUILD)/pie_pipe/views/pie_pipe.lef $(BUILD)/pie_pipe/views/pie_pipe_slow.lib $(BUILD)/pie_pipe/views/pie_pipe_fast.lib \
+	    $(BUILD)/pie_pipe/views/pie_pipe_typical.lib $(wildcard constraints/pie_pipe_*.sdc) constraints/pie_drive.sdc $(HANDOFF)/pie_pipe
+	cp $(BUILD)/pie_top/final/pie_top.gds $(BUILD)/pie_top/final/pie_top.v $(BUILD)/pie_top/place/6_final.spef \
+	    $(wildcard constraints/pie_top_*.sdc) constraints/pie_drive.sdc $(HANDOFF)/pie_top
+	mv $(HANDOFF)/pie_pipe/6_final.spef $(HANDOFF)/pie_pipe/pie_pipe.spef
+	mv $(HANDOFF)/pie_top/6_final.spef $(HANDOFF)/pie_top/pie_top.spef
+
+# every level from a clean checkout to GDS, then the sign-off command and the project's checks
+.PHONY: signoff
+signoff: handoff
+	signoff run signoff/pie_pipe.toml -j 8
+	signoff run signoff/pie_top.toml -j 8
+	$(MAKE) checks

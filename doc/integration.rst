@@ -190,19 +190,23 @@ safely.
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off views into ``build/handoff/``.
+``make handoff`` builds the hand-off views into ``build/handoff/``, one folder for each
+level.
 
 =========== =====================================================================
 view        content
 =========== =====================================================================
-GDS         ``pie_top`` with the eight partitions merged. The SRAMs are empty cell
-            references, since the kit's SRAM models have no layout.
-LEF         abstract of ``pie_top``: outline, pins, routing blockages on M1 to M7,
-            supply pins on M9
-Liberty     timing model of ``pie_top`` at the slow and fast corners, functional mode
+GDS         ``pie_top`` with the eight partitions merged, and ``pie_pipe`` alone.
+            The SRAMs are empty cell references, since the kit's SRAM models have
+            no layout.
+LEF         abstract of ``pie_pipe``. The abstract of ``pie_top`` is not written
+            yet.
+Liberty     timing models of ``pie_pipe`` at the slow, typical and fast corners,
+            functional mode. The model of ``pie_top`` is not written yet.
 netlist     Verilog of ``pie_top`` and ``pie_pipe``, with scan chains stitched
 SPEF        extracted parasitics of ``pie_top`` and of ``pie_pipe``
-SDC         constraints of ``pie_top`` for the functional and shift modes
+SDC         constraints of each level for the functional and shift modes, the
+            flow's variant and, for the partition, the view variant
 =========== =====================================================================
 
 The standard cells and SRAM models are referenced from the ASAP7 kit and are not part of

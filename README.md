@@ -15,29 +15,37 @@ The picture is the top after placement (run top_place_7): the receive partitions
 west column, the transmit partitions mirrored in the east column, the two key-table SRAMs
 back to back in the spine, and the stream pins at the mouths of the channels.
 
-**Status: not signed off.** `pie_pipe` gives SIGNOFF PASS. `pie_top` is placed and has
-not yet been taken through its clock tree, routing and the sign-off command; every open
-item stands in `signoff/pending`.
+**Status: not signed off.** `pie_pipe` gives SIGNOFF PASS. `pie_top` has been routed to
+GDS with the routed partition views, 22 ps short of the period at the slow corner in the
+flow's own report, from RTL older than the last two fixes (the output `tlast` reset and
+misaligned APB writes); it must be laid out again and has not been run through the sign-off
+command whole. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns and hold +0.012 ns, signed off; pie_top placed +0.018 ns, not routed | signoff_pipe_1 (9272c7c); top_place_7 (a0aabe4) |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns and hold +0.012 ns, signed off; pie_top routed -0.022 ns setup, +0.009 ns hold (flow report, not sign-off) | signoff_pipe_1 (9272c7c); top_route_7 (c051940) |
 | pie_pipe sign-off | SIGNOFF PASS | PASS, 27 checks | signoff_pipe_1 (9272c7c) |
-| pie_top sign-off | SIGNOFF PASS | not run | |
+| pie_top sign-off | SIGNOFF PASS | not run whole | |
 | partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed | pipe_place_2, pipe_route_4 (a0aabe4) |
-| channels between partitions | at most 10 um | 8.64 um | floorplan check on top_place_7 (a0aabe4) |
-| SLVT share of cells | at most 32% | pie_pipe 1.6% routed | pipe_route_4 (a0aabe4) |
-| idle standard-cell power | at most 15% of full load | not measured on the final netlists | |
-| two-pipe standard-cell power | at most 35% of full load | not measured on the final netlists | |
-| flops behind a clock gate | at least 90% | 93.5% over the chip, from the synthesized netlists | runs/synthesis.rst (66dc6ed) |
-| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all twelve bench runs | bench, every run (f9abbf8) |
-| static IR drop | at most 3% per rail at 1.25 x full-load power | pie_pipe 0.17% at full load (0.22% at 1.25 x); pie_top not run | signoff_pipe_1 (9272c7c) |
-| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run (f9abbf8) |
+| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels on top_place_7 (0943fb5) |
+| SLVT share of cells | at most 32% | 2.5% (pie_pipe 1.6% routed, pie_top 6.5% placed) | check-cells (0943fb5) |
+| idle standard-cell power | at most 15% of full load | 5.8% (estimate: placed top without clock tree, no extracted wires) | check-power (0943fb5) |
+| two-pipe standard-cell power | at most 35% of full load | 29.1% (same estimate) | check-power (0943fb5) |
+| flops behind a clock gate | at least 90% | 91.5% over the chip (pie_pipe 99.9%, pie_top alone 48.0%) | check-cells (0943fb5) |
+| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all twelve bench runs | bench, every run (92540e4) |
+| static IR drop | at most 3% per rail at 1.25 x full-load power | pie_pipe 0.17% at full load (0.22% at 1.25 x); pie_top not measured | signoff_pipe_1 (9272c7c) |
+| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run (92540e4) |
 | guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | signoff_pipe_1 (9272c7c) |
-| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502) | bench full_load run (f9abbf8) |
-| cells | about 217,000 with 18 SRAMs | 8 x 25,360 routed pie_pipe + 46,547 placed pie_top = 249,427 | signoff_pipe_1, top_place_7 |
+| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502) | bench full_load run (92540e4) |
+| cells | about 217,000 with 18 SRAMs | 8 x 25,360 routed pie_pipe + 60,037 routed pie_top = 262,917 | signoff_pipe_1, top_route_7 |
+| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20, pie_top 26/30 and 20/20 | sign-off mutants (92540e4) |
+
+The cell count is 21% over the plan's estimate: the partition holds 6,271 flip-flops
+against the plan's 4,650, and the top's routed count includes about 10,000 hold cells and
+the buffers of its long stream wires. The top alone has 48% of its flip-flops behind a
+clock gate; the input slices' data registers and the error counters have none.
 
 Figures on paths, power or IR drop that touch the SRAMs rest on the fakeram views, which
 have typical timing only, and are estimates.
