@@ -26,6 +26,7 @@ PIPE_PLACE := $(BUILD)/pie_pipe/place
 PIPE_VIEWS := $(BUILD)/pie_pipe/views
 PIPE_FINAL := $(BUILD)/pie_pipe/final
 TOP_PLACE := $(BUILD)/pie_top/place
+TOP_FINAL := $(BUILD)/pie_top/final
 
 # orfs DESIGN NETLIST SDC TARGETS
 define orfs
@@ -52,7 +53,7 @@ endef
 
 PIPE_ORFS = $(call orfs,pie_pipe,$(PIPE_NETLIST),$(PIPE_SDC),$(1))
 TOP_ORFS = $(call orfs,pie_top,$(TOP_NETLIST),$(TOP_SDC),$(1) \
-	PIPE_VIEWS=$(abspath $(PIPE_VIEWS)))
+	PIPE_VIEWS=$(abspath $(PIPE_VIEWS)) PIPE_GDS=$(abspath $(PIPE_FINAL))/pie_pipe.gds)
 
 PIPE_FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/, \
 	pipe_pins.tcl pin_order.tcl scan_swap.tcl pipe_floorplan.tcl pipe_pdn.tcl pins_clear.tcl)
@@ -84,6 +85,7 @@ $(PIPE_PLACE)/3_place.odb: $(PIPE_PLACE)/3_3_place_gp.odb
 	$(call PIPE_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=3_place_timing REPORT_STAGE=3_place)
 
 .PHONY: place-pipe cts-pipe grt-pipe route-pipe gds-pipe ci-place-pipe ci-place-pipe-bad views pipe-views place-top pictures
+.PHONY: cts-top grt-top route-top gds-top
 place-pipe: $(PIPE_PLACE)/3_place.odb
 
 # clock tree, with setup and hold repaired in its hook
@@ -191,6 +193,49 @@ $(TOP_PLACE)/3_place.odb: $(TOP_PLACE)/3_3_place_gp.odb
 	$(call TOP_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=3_place_timing REPORT_STAGE=3_place)
 
 place-top: $(TOP_PLACE)/3_place.odb
+
+# clock tree, with setup repaired in its hook
+$(TOP_PLACE)/4_cts.odb: $(TOP_PLACE)/3_place.odb $(addprefix $(FLOW_DIR)/scripts/,top_clock_pre.tcl clock_tree_pre.tcl \
+		top_clock_post.tcl clock_tree_macros.tcl top_stems.tcl)
+	rm -f $(TOP_PLACE)/4_* $(TOP_PLACE)/5_* $(TOP_PLACE)/6_*
+	$(call TOP_ORFS,do-4_1_cts do-4_cts)
+	$(call write_stage_def,pie_top,4_cts)
+	$(call TOP_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=4_cts_timing REPORT_STAGE=4_cts)
+
+# global route, with setup and hold repaired in its hook
+$(TOP_PLACE)/5_1_grt.odb: $(TOP_PLACE)/4_cts.odb $(addprefix $(FLOW_DIR)/scripts/,top_route_pre.tcl top_route_post.tcl top_stems.tcl)
+	rm -f $(TOP_PLACE)/5_* $(TOP_PLACE)/6_*
+	$(call TOP_ORFS,do-5_1_grt)
+	$(call write_stage_def,pie_top,5_1_grt)
+	$(call TOP_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=5_1_grt_timing REPORT_STAGE=5_1_grt)
+
+# detailed route, repair on the extracted wires and filler cells
+$(TOP_PLACE)/5_route.odb: $(TOP_PLACE)/5_1_grt.odb $(addprefix $(FLOW_DIR)/scripts/,top_route_eco.tcl top_stems.tcl)
+	rm -f $(TOP_PLACE)/5_2_* $(TOP_PLACE)/5_3_* $(TOP_PLACE)/6_*
+	$(call TOP_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call write_stage_def,pie_top,5_route)
+
+# final database, DEF, netlist, extracted wires and drop, then timing one corner per run
+$(TOP_PLACE)/6_final.odb: $(TOP_PLACE)/5_route.odb $(FLOW_DIR)/scripts/top_final_pre.tcl
+	rm -f $(TOP_PLACE)/6_*
+	$(call TOP_ORFS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	for corner in slow fast; do \
+		$(call TOP_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=6_final_timing_$$corner \
+			REPORT_STAGE=6_final CORNERS=$$corner) || exit 1; \
+	done
+
+# the partition's layout is merged into the top's
+$(TOP_FINAL)/pie_top.gds: $(TOP_PLACE)/6_final.odb $(PIPE_FINAL)/pie_pipe.gds
+	$(call TOP_ORFS,do-gds)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_PLACE)/6_final.def $(TOP_FINAL)/pie_top.def
+	cp $(TOP_PLACE)/6_final.v $(TOP_FINAL)/pie_top.v
+	cp $(TOP_PLACE)/6_final.gds $@
+
+cts-top: $(TOP_PLACE)/4_cts.odb
+grt-top: $(TOP_PLACE)/5_1_grt.odb
+route-top: $(TOP_PLACE)/6_final.odb
+gds-top: $(TOP_FINAL)/pie_top.gds
 
 # placed layouts as small pictures; the top is drawn large enough to show its cells, then reduced
 pictures: $(PIPE_PLACE)/3_place.odb $(TOP_PLACE)/3_place.odb

@@ -13,3 +13,15 @@ pipe_route_3,2026-12-20,cf5f0b0+,pie_pipe,6_final,0.030,0.000,0.009,0,0,4128.3,,
 pipe_route_4,2026-12-20,cf5f0b0+,pie_pipe,6_final,0.047,0.000,0.012,0,0,4209.3,59.2,25360,hold margin 15 ps (20 ps took 5131 hold buffers and 31 ps of setup); sign-off slack electrical clocks pass: setup +0.058 hold +0.012 skew 15 ps slew 24.7 ps
 top_place_7,2026-12-20,cf5f0b0+,pie_top,3_place,0.018,0.000,0.007,13283,,6787.1,68.6,46547,routed partition views; constraints read again after the scan swap (committed SDC read -0.128 on rst_n to the counters before); 0 edges short of raw tracks; 1 track at 0.05
 signoff_pipe_1,2026-12-20,f9abbf8+,pie_pipe,signoff,0.058,0.000,0.012,0,0,4209.3,59.2,25360,sign-off command whole: SIGNOFF PASS after the reserved inputs were allowed (first run failed structure and record)
+top_cts_1,2026-12-20,a0aabe4+,pie_top,4_cts,-0.102,-2.372,0.010,,,7576.9,,55349,tree balanced through the root gates against the views' insertion delay; wrapper ICGx1 root gates; tvalid ports into the root gate enables -0.102; 8405 hold cells
+top_cts_2,2026-12-20,a0aabe4+,pie_top,4_cts,-0.015,-0.148,0.010,,,7586.7,,56198,root gates ICGx4 and up to four clock buffers ahead of each; top registers 508 ps in place of 615 at slow; 9528 hold cells
+top_grt_1,2026-12-20,a0aabe4+,pie_top,5_1_grt,-0.051,-2.165,,514,,,,,flow's repair at global route buffered 14684 nets against coupling (16179 buffers); stopped on congestion (GRT-0232)
+top_grt_2,2026-12-20,a0aabe4+,pie_top,5_1_grt,-0.004,-0.005,0.010,1,,8414.9,,64683,layer adjustments 0.15 0.05 0.05 0.05 0.05 0.10 (M2 to M7) in the hook; flow's repair skipped and timing repaired in the hook; 8473 more hold cells
+top_route_1,2026-12-20,a0aabe4+,pie_top,5_route,,,,,227,,,,detailed route of top_grt_2 in 53 s: core M6 straps ending 0.09 um from the partitions' pin edge; vias stacked in the partition's obstruction; west pins beside the first M5 strap's vias
+top_route_2,2026-12-20,a0aabe4+,pie_top,5_route,-0.024,-0.784,0.000,0,3,7818.6,,57302,partition grid halo 1.08 um at the pin edges and M5 straps offset 2.7 um; hold only at global route (10493 cells); 438 more markers between the two key tables (0.02 um apart); figures at global route
+top_route_3,2026-12-20,3ec7c67+,pie_top,6_final,-0.064,-0.329,-0.011,0,2,7712.8,69,56208,key tables 4 sites apart; south pin rule missed the straps; stream inputs padded with hold cells against the global routes' tree fail setup after extraction; fast +0.191 and -0.005; GDS
+top_route_4,2026-12-20,c051940+,pie_top,6_final,-0.047,-0.893,0.022,3,0,7999.1,70,59926,hold on the placement estimate at global route and repair on extracted wires after detailed route (823 hold cells); fast +0.157 and +0.008; fails are input tvalid to root gate enables BIST and slice enables and reset to tready; GDS merged
+top_route_5,2026-12-20,c051940+,pie_top,6_final,-0.055,-1.833,0.003,,0,8015.0,,60183,hold repair kept off the tvalid nets from port to first branch; hold cells of the setup repair still landed there; fast +0.136 and -0.006
+top_route_6,2026-12-20,c051940+,pie_top,6_final,-0.031,-0.225,-0.010,,0,8031.3,,59936,every repair kept off the tvalid stems; clock gates fed straight from a stem missed hold (fast -0.011)
+top_route_7,2026-12-20,c051940+,pie_top,6_final,-0.022,-0.214,0.025,31,0,7965.2,70,60037,as top_route_6 with the registers and clock gates on a stem's end moved to a branch of their own; fast +0.138 and +0.009; 10433 hold cells; GDS
+top_route_8,2026-12-20,a321613+,pie_top,6_final,-0.040,-0.129,0.022,1,0,7751.7,69,56104,flow of top_route_7 on the netlist with misaligned APB writes dropped (92540e4); built by make handoff; fast +0.167 and +0.009; 7066 hold cells; misses are reset to tready outputs and tvalid to slice enables; GDS

@@ -1,6 +1,7 @@
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
 PIPE_VIEWS ?= $(PROJECT_DIR)/build/pie_pipe/views
+PIPE_GDS ?= $(PROJECT_DIR)/build/pie_pipe/final/pie_pipe.gds
 
 export PLATFORM = asap7
 export DESIGN_NAME = pie_top
@@ -47,9 +48,29 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
-export HOLD_SLACK_MARGIN = 0.01
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
-# routing
+# clock tree: root gates beside the partitions' clock pins, key tables on the register
+# tree, then repair in the hook against port budgets taken from the built tree
+export CTS_ARGS = -max_skew 30 -max_sink_slew 70
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_post.tcl
+export ROOT_GATE_CELL = ICGx4_ASAP7_75t_R
+export ROOT_GATE_SKEW_BUFFER = BUFx4_ASAP7_75t_R
+export ROOT_GATE_SKEW_LIMIT = 4
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# routing: the placer keeps the platform's layer adjustment, the router gets its own
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_post.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export TOP_LAYER_ADJUSTMENTS = M2 0.15 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.10
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_eco.tcl
+
+# final report and layout: the partition's own layout goes into the top's, the key tables
+# have none
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_pre.tcl
+export ADDITIONAL_GDS = $(PIPE_GDS)

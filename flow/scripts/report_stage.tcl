@@ -4,10 +4,12 @@ set stage $::env(REPORT_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# extracted wires once routed, estimated ones before
+# extracted wires once routed, global routes or placement before
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
   read_spef $spef
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

@@ -40,3 +40,48 @@ foreach name {VDD VSS} {
 close $bumps
 
 source [file join [file dirname [info script]] pins_clear.tcl]
+
+# M3 pins on the south edge keep clear of the vias that join the M5 straps to the rails
+set clearance [ord::microns_to_dbu 0.06]
+set track [ord::microns_to_dbu 0.036]
+set straps {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"
+          && [$box yMin] < [[$block getDieArea] yMin] + [ord::microns_to_dbu 1]} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set moves {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M3" || [$box yMin] != [[$block getDieArea] yMin]} {
+        continue
+      }
+      set shift 0
+      foreach strap $straps {
+        lassign $strap x0 x1
+        if {[$box xMax] > $x0 - $clearance && [$box xMin] < $x1 + $clearance} {
+          if {[$box xCenter] > ($x0 + $x1) / 2} {
+            set shift [expr {int(ceil(double($x1 + $clearance - [$box xMin]) / $track)) * $track}]
+          } else {
+            set shift [expr {-int(ceil(double([$box xMax] - $x0 + $clearance) / $track)) * $track}]
+          }
+        }
+      }
+      if {$shift != 0} {
+        lappend moves [list [$bterm getName] [ord::dbu_to_microns [expr {[$box xCenter] + $shift}]] \
+          [ord::dbu_to_microns [$box dx]] [ord::dbu_to_microns [$box dy]]]
+      }
+    }
+  }
+}
+foreach move $moves {
+  lassign $move name x width height
+  place_pin -pin_name $name -layer M3 -location [list $x 0] -pin_size [list $width $height] -force_to_die_boundary
+}
+utl::info FLW 904 "[llength $moves] south pins moved clear of the M5 straps' vias"

@@ -62,7 +62,8 @@ for {set row 1} {$row < 4} {incr row} {
   }
 }
 
-# key tables back to back on the spine axis within row 2, receive copy pins west, transmit copy MY
+# key tables back to back on the spine axis within row 2, receive copy pins west, transmit copy MY;
+# four sites between them keep the receive copy's supply pins clear of the other's obstruction
 set tables [instances_of $block fakeram_256x128]
 if {[llength $tables] != 2} {
   utl::error FLW 933 "expected two fakeram_256x128 key tables, found [llength $tables]"
@@ -76,7 +77,7 @@ set row_bottom [expr {$margin + $pitch}]
 set table_y [expr {round(($row_bottom + ($pipe_height - $table_height) / 2) / 2.16) * 2.16}]
 foreach inst $tables {
   if {[regexp {rx} [$inst getName]]} {
-    place_fixed $inst [expr {floor(($axis - $table_width) / $site) * $site}] $table_y R0
+    place_fixed $inst [expr {floor(($axis - $table_width) / $site) * $site - 4 * $site}] $table_y R0
   } elseif {[regexp {tx} [$inst getName]]} {
     place_fixed $inst $axis $table_y MY
   } else {

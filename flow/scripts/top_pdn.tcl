@@ -18,7 +18,8 @@ set mesh_y [mesh_offset [ord::dbu_to_microns [$core dy]]]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# the first M5 pair stands clear of the west edge pins and the vias under it
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_y -starts_with POWER
@@ -33,8 +34,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions land on M7 through their M6 supply pins. The halo keeps the core grid's
-# M5 and M6 straps out of the channels, which need every track for the streams.
-define_pdn_grid -name partitions -macro -cells pie_pipe -voltage_domains CORE -halo {0 4.32 0 4.32}
+# M5 and M6 straps out of the channels, which need every track for the streams, and as
+# far from the pin edges as the rows, so that the pins' wires can turn before a strap.
+define_pdn_grid -name partitions -macro -cells pie_pipe -voltage_domains CORE -halo {1.08 4.32 1.08 4.32}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # key tables: M4 supply pins up to the M5 straps

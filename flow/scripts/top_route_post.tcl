@@ -1,0 +1,21 @@
+# Setup and hold repair on the global routes. The flow's own repair at this step also
+# buffers every wire into or over the partitions against coupling, which no limit asks
+# for, and those buffers filled the channel mouths, so it is skipped.
+global_route -start_incremental
+source [file join [file dirname [info script]] top_stems.tcl]
+set_dont_touch [get_nets $::tvalid_stems]
+repair_timing_helper -setup
+
+# The global routes' estimate of the tree spreads the top's registers over 120 ps where
+# extraction finds 50, and hold repaired against it padded the port paths until they
+# failed setup. The placement estimate of the tree is near the extracted one, and hold
+# paths are short, so hold is repaired on it.
+estimate_parasitics -placement
+repair_timing_helper -hold
+unset_dont_touch [get_nets $::tvalid_stems]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
