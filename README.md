@@ -25,7 +25,7 @@ command whole. Every open item stands in `signoff/pending`.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns and hold +0.012 ns, signed off; pie_top routed -0.022 ns setup, +0.009 ns hold (flow report, not sign-off) | signoff_pipe_1 (9272c7c); top_route_7 (c051940) |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns and hold +0.012 ns, signed off; pie_top routed -0.022 ns setup, +0.009 ns hold (flow report, not sign-off) | signoff_pipe_1 (9272c7c); top_route_7 (1bd2e11) |
 | pie_pipe sign-off | SIGNOFF PASS | PASS, 27 checks | signoff_pipe_1 (9272c7c) |
 | pie_top sign-off | SIGNOFF PASS | not run whole | |
 | partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed | pipe_place_2, pipe_route_4 (a0aabe4) |
