@@ -25,3 +25,5 @@ top_route_5,2026-12-20,c051940+,pie_top,6_final,-0.055,-1.833,0.003,,0,8015.0,,6
 top_route_6,2026-12-20,c051940+,pie_top,6_final,-0.031,-0.225,-0.010,,0,8031.3,,59936,every repair kept off the tvalid stems; clock gates fed straight from a stem missed hold (fast -0.011)
 top_route_7,2026-12-20,c051940+,pie_top,6_final,-0.022,-0.214,0.025,31,0,7965.2,70,60037,as top_route_6 with the registers and clock gates on a stem's end moved to a branch of their own; fast +0.138 and +0.009; 10433 hold cells; GDS
 top_route_8,2026-12-20,a321613+,pie_top,6_final,-0.040,-0.129,0.022,1,0,7751.7,69,56104,flow of top_route_7 on the netlist with misaligned APB writes dropped (92540e4); built by make handoff; fast +0.167 and +0.009; 7066 hold cells; misses are reset to tready outputs and tvalid to slice enables; GDS
+top_route_9,2026-12-20,a321613+,pie_top,5_route,,,,,2658,9068.8,,72000,top_route_8 with a setup margin of 10 ps in every repair: 72000 cells at global route and the repair after routing left 2658 router violations; extraction refused the layout; dropped
+signoff_top_1,2026-12-20,a321613+,pie_top,signoff,-0.022,-0.207,0.005,1,0,7751.7,69,56104,slack electrical clocks on top_route_8: electrical and clocks pass (latency 489 ps; skew 58 ps; port skew 36 ps; slew 26.4 ps); slack fails on 31 setup ends at SS (tvalid to slice enables) and dma_tx1_tready -0.009

@@ -95,12 +95,40 @@ reference register.
 Sign-off
 --------
 
-``signoff run signoff/pie_top.toml --only slack,electrical,clocks`` on the final DEF::
+``signoff run signoff/pie_top.toml --only slack,electrical,clocks`` on the final DEF of
+``top_route_4`` and then of ``top_route_8``::
 
+  top_route_4
   PASS  electrical   13 of 13 items passed, 468 s
   FAIL  slack        40 of 42 items passed, 470 s
         fail output_setup/func/SS: -0.039276 ns (at least 0), rst_n to dma_tx0_tready; 2 of 1471 endpoints miss, by 0.05096 ns in all
         fail setup/func/SS: -0.057941 ns (at least 0), trn_rx3_tvalid to g_pipe[3].u_root_gate.u_gate.u_icg/ENA; 116 of 21536 endpoints miss, by 1.494 ns in all
+  PASS  clocks       16 of 16 items passed, 3108 s
+
+  top_route_8
+  PASS  electrical   13 of 13 items passed, 479 s
+  FAIL  slack        40 of 42 items passed, 480 s
+        fail output_setup/func/SS: -0.009498 ns (at least 0), rst_n to dma_tx1_tready; 1 of 1471 endpoints miss, by 0.009498 ns in all
+        fail setup/func/SS: -0.022108 ns (at least 0), dma_tx2_tvalid to g_pipe[6].u_in_slice.spare_data[89]$_DFFE_PP_/D; 31 of 21536 endpoints miss, by 0.2066 ns in all
+  PASS  clocks       16 of 16 items passed, 2739 s
+  figures: period_ns=1 setup_slack_ns=-0.022108 hold_slack_ns=0.004974
+
+================================== ============ ============
+sign-off figure                    top_route_4  top_route_8
+================================== ============ ============
+setup slack, slow (ns)             -0.058       -0.022
+setup slack, typical (ns)          +0.079       +0.104
+setup slack, fast (ns)             +0.144       +0.165
+hold slack, slow (ns)              +0.022       +0.021
+hold slack, fast (ns)              +0.002       +0.005
+shift mode setup, slow (ns)        +0.095       +0.075
+core_clk latency, slow (ps)        515          489
+clock skew, port skew (ps)         57, 33       58, 36
+clock-pin slew, typical (ps)       26.0         26.4
+================================== ============ ============
+
+A setup margin of 10 ps in every repair (``top_route_9``) took the top to 72,000 cells at
+global route, and the repair after routing left 2,658 router violations, so it was dropped.
 
 Power grid and GDS
 ------------------

@@ -73,3 +73,8 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# VDD and VSS bumps at a 50 um pitch on each rail
+[power]
+sources.VDD = [["M9", 17, 14], ["M9", 67, 14], ["M9", 117, 14], ["M9", 167, 14], ["M9", 17, 64], ["M9", 67, 64], ["M9", 117, 64], ["M9", 167, 64], ["M9", 17, 114], ["M9", 67, 114], ["M9", 117, 114], ["M9", 167, 114], ["M9", 17, 164], ["M9", 67, 164], ["M9", 117, 164], ["M9", 167, 164], ["M9", 17, 214], ["M9", 67, 214], ["M9", 117, 214], ["M9", 167, 214], ["M9", 17, 264], ["M9", 67, 264], ["M9", 117, 264], ["M9", 167, 264], ["M9", 17, 314], ["M9", 67, 314], ["M9", 117, 314], ["M9", 167, 314], ["M9", 17, 364], ["M9", 67, 364], ["M9", 117, 364], ["M9", 167, 364], ["M9", 17, 414], ["M9", 67, 414], ["M9", 117, 414], ["M9", 167, 414], ["M9", 17, 464], ["M9", 67, 464], ["M9", 117, 464], ["M9", 167, 464], ["M9", 17, 514], ["M9", 67, 514], ["M9", 117, 514], ["M9", 167, 514], ["M9", 17, 564], ["M9", 67, 564], ["M9", 117, 564], ["M9", 167, 564]]
+sources.VSS = [["M9", 42, 39], ["M9", 92, 39], ["M9", 142, 39], ["M9", 192, 39], ["M9", 42, 89], ["M9", 92, 89], ["M9", 142, 89], ["M9", 192, 89], ["M9", 42, 139], ["M9", 92, 139], ["M9", 142, 139], ["M9", 192, 139], ["M9", 42, 189], ["M9", 92, 189], ["M9", 142, 189], ["M9", 192, 189], ["M9", 42, 239], ["M9", 92, 239], ["M9", 142, 239], ["M9", 192, 239], ["M9", 42, 289], ["M9", 92, 289], ["M9", 142, 289], ["M9", 192, 289], ["M9", 42, 339], ["M9", 92, 339], ["M9", 142, 339], ["M9", 192, 339], ["M9", 42, 389], ["M9", 92, 389], ["M9", 142, 389], ["M9", 192, 389], ["M9", 42, 439], ["M9", 92, 439], ["M9", 142, 439], ["M9", 192, 439], ["M9", 42, 489], ["M9", 92, 489], ["M9", 142, 489], ["M9", 192, 489], ["M9", 42, 539], ["M9", 92, 539], ["M9", 142, 539], ["M9", 192, 539], ["M9", 42, 589], ["M9", 92, 589], ["M9", 142, 589], ["M9", 192, 589]]
