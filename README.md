@@ -25,9 +25,9 @@ command whole. Every open item stands in `signoff/pending`.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns and hold +0.012 ns, signed off; pie_top routed -0.022 ns setup, +0.009 ns hold (flow report, not sign-off) | signoff_pipe_1 (9272c7c); top_route_7 (1bd2e11) |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns and hold +0.012 ns, signed off; pie_top routed, sign-off timing checks: setup -0.022 ns at slow on input port paths, hold +0.005 ns at fast, electrical and clocks pass | signoff_pipe_1 (9272c7c); top_route_8 (4102344) |
 | pie_pipe sign-off | SIGNOFF PASS | PASS, 27 checks | signoff_pipe_1 (9272c7c) |
-| pie_top sign-off | SIGNOFF PASS | not run whole | |
+| pie_top sign-off | SIGNOFF PASS | not run whole; slack, electrical and clocks run: slack fails | top_route_8 (4102344) |
 | partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed | pipe_place_2, pipe_route_4 (a0aabe4) |
 | channels between partitions | at most 10 um | 8.64 um, no cells | check-channels on top_place_7 (0943fb5) |
 | SLVT share of cells | at most 32% | 2.5% (pie_pipe 1.6% routed, pie_top 6.5% placed) | check-cells (0943fb5) |
