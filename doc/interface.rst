@@ -69,6 +69,11 @@ whose ``tkeep`` bit is zero are zero.
 A stream's ``tvalid`` and ``tready`` follow AXI4-Stream: a beat moves in a cycle in which
 both are high, and a source holds its beat until it moves. ``tready`` of every input
 stream and ``tvalid`` of every output stream are low while the core domain is in reset.
+An input stream's ``tready`` waits for ``tvalid``. It rises in the cycle after ``tvalid``
+rises, stays high while the slice has room, and falls three cycles after ``tvalid`` was last
+high, so the first beat after a gap of more than three cycles moves one cycle after it is
+presented. The core domain is in reset from the second rising edge of ``clk`` after
+``rst_n`` falls to the fourth after it rises.
 Every packet of a flow names the same key, and a key must not be written while a flow
 that uses it is in progress.
 
@@ -311,8 +316,9 @@ after a core reset                           If the core had already written a k
                                              or the whole new value, the same in both copies,
                                              and software must write it again
 BIST start with a pipe enabled, a beat in a  refused: BIST_STATUS[2] is set, the access
-pipe, a descriptor outstanding or BIST       itself completes without error
-running
+pipe or its input slice in the cycle before, itself completes without error
+a packet taken in part, a descriptor
+outstanding or BIST running
 CTRL or KEY_WRITE while BIST runs            ``apb_pslverr`` and no effect
 pipe disabled in the middle of a packet      the packet is accepted to its end, and the next
                                              packet waits at the input port

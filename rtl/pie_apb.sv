@@ -41,7 +41,12 @@ module pie_apb (
     logic        mapped;
     logic        error_now;
     logic        core_access;
+    logic        setup;
     logic        access;
+    logic        held_error;
+    logic        held_core;
+    logic [31:0] held_data;
+    logic [31:0] read_value;
     logic        acknowledge_sync;
     logic        response_error;
     logic [31:0] response_data;
@@ -67,7 +72,29 @@ module pie_apb (
 
     assign core_access = ~error_now & (select_read_write | select_read_only | select_write_only);
 
+    assign setup = psel & ~penable;
     assign access = psel & penable;
+
+    // The decode and the read value are registered at the end of the setup phase, while the
+    // address is already stable, so that no port path runs from paddr to prdata or pslverr.
+    always_comb begin
+        read_value = 32'h0000_0000;
+        if (!error_now && select_id)
+            read_value = ID_VALUE;
+        else if (!error_now && select_scratch)
+            read_value = scratch;
+        else if (!error_now && select_key_data)
+            read_value = key_data[32*word[1:0] +: 32];
+    end
+
+    // no reset, since a setup phase may fall in the last cycle of an apb reset
+    always_ff @(posedge pclk) begin
+        if (setup) begin
+            held_error <= error_now;
+            held_core <= core_access;
+            held_data <= read_value;
+        end
+    end
 
     pie_sync u_acknowledge_sync (
         .clk      (pclk),
@@ -83,7 +110,7 @@ module pie_apb (
         end else begin
             case (state)
                 IDLE: begin
-                    if (access && core_access) begin
+                    if (access && held_core) begin
                         state <= REQUEST;
                         core_request <= 1'b1;
                     end
@@ -106,7 +133,7 @@ module pie_apb (
     end
 
     always_ff @(posedge pclk) begin
-        if (state == IDLE && access && core_access) begin
+        if (state == IDLE && access && held_core) begin
             core_write <= pwrite;
             core_address <= word[6:0];
             core_data <= pwdata[8:0];
@@ -125,7 +152,7 @@ module pie_apb (
         if (!rst_n) begin
             scratch <= 32'h0000_0000;
             key_data <= '0;
-        end else if (access && pwrite && !error_now) begin
+        end else if (access && pwrite && !held_error) begin
             for (int b = 0; b < 4; b++) begin
                 if (select_scratch && pstrb[b])
                     scratch[8*b +: 8] <= pwdata[8*b +: 8];
@@ -140,19 +167,8 @@ module pie_apb (
     end
 
     // response
-    assign pready = early_rst_n & access & (~core_access | state == RESPOND);
-    assign pslverr = pready & (error_now | (core_access & response_error));
-
-    always_comb begin
-        prdata = 32'h0000_0000;
-        if (core_access)
-            prdata = response_data;
-        else if (!error_now && select_id)
-            prdata = ID_VALUE;
-        else if (!error_now && select_scratch)
-            prdata = scratch;
-        else if (!error_now && select_key_data)
-            prdata = key_data[32*word[1:0] +: 32];
-    end
+    assign pready = early_rst_n & access & (~held_core | state == RESPOND);
+    assign pslverr = pready & (held_error | (held_core & response_error));
+    assign prdata = held_core ? response_data : held_data;
 
 endmodule

@@ -1,4 +1,6 @@
-module pie_reset_sync (
+module pie_reset_sync #(
+    parameter bit REGISTERED_EARLY = 1'b0
+) (
     input  logic clk,
     input  logic reset_pin_n,
     input  logic test_mode,
@@ -21,10 +23,21 @@ module pie_reset_sync (
         retimed <= stages[1];
     end
 
-    // test mode hands reset to the pin
-    assign reset_n = test_mode ? reset_pin_n : retimed;
+    // A registered early reset leads the logic's reset by one cycle, so that port ready
+    // registers clocked by it are low in every cycle in which the logic is in reset.
+    // The other form falls with the pin and only gates ports, so no register captures it.
+    if (REGISTERED_EARLY) begin : g_registered
+        logic settled;
 
-    // early_reset_n falls with the pin and only gates ports, so no register captures it
-    assign early_reset_n = test_mode ? reset_pin_n : stages[1];
+        always_ff @(posedge clk) begin
+            settled <= retimed;
+        end
+
+        assign reset_n = test_mode ? reset_pin_n : settled;
+        assign early_reset_n = test_mode ? reset_pin_n : retimed;
+    end else begin : g_pin
+        assign reset_n = test_mode ? reset_pin_n : retimed;
+        assign early_reset_n = test_mode ? reset_pin_n : stages[1];
+    end
 
 endmodule

@@ -4,7 +4,7 @@ module pie_root_gate (
     input  logic scan_en,
     input  logic pipe_busy,
     input  logic pipe_out_valid,
-    input  logic port_valid,
+    input  logic port_seen,
     input  logic slice_valid,
     input  logic transfer,
     input  logic desc_request,
@@ -24,7 +24,7 @@ module pie_root_gate (
     // activity that needs the pipe's clock, also the idle test for a bist start
     assign idle = ~(pipe_busy
                   | pipe_out_valid
-                  | port_valid
+                  | port_seen
                   | slice_valid
                   | (|recent_transfer)
                   | desc_request

@@ -161,6 +161,7 @@ module pie_top (
     logic [8:0][3:0]               scan_chain;
 
     logic [7:0]                    pipe_idle;
+    logic [7:0]                    pipe_quiet;
     logic [7:0]                    was_open;
     logic [31:0]                   event_pulse;
 
@@ -203,7 +204,9 @@ module pie_top (
     logic [127:0]                  tx_read_data;
 
     // resets
-    pie_reset_sync u_core_reset (
+    pie_reset_sync #(
+        .REGISTERED_EARLY (1'b1)
+    ) u_core_reset (
         .clk           (clk),
         .reset_pin_n   (rst_n),
         .test_mode     (test_mode),
@@ -296,25 +299,26 @@ module pie_top (
     // port slices, root gates and admission
     for (genvar p = 0; p < 8; p++) begin : g_pipe
         logic slice_valid;
-        logic slice_ready;
+        logic port_seen;
         logic in_packet;
         logic present;
         logic transfer;
 
         pie_axis_slice #(
-            .WIDTH (IN_WIDTH)
+            .WIDTH  (IN_WIDTH),
+            .LINGER (3)
         ) u_in_slice (
-            .clk       (clk),
-            .rst_n     (core_rst_n),
-            .in_valid  (port_in_valid[p] & core_early_rst_n),
-            .in_ready  (slice_ready),
-            .in_data   (port_in_data[p]),
-            .out_valid (slice_valid),
-            .out_ready (pipe_in_ready[p] & present),
-            .out_data  (pipe_in_data[p])
+            .clk         (clk),
+            .rst_n       (core_rst_n),
+            .ready_rst_n (core_early_rst_n),
+            .in_valid    (port_in_valid[p]),
+            .in_ready    (port_in_ready[p]),
+            .in_data     (port_in_data[p]),
+            .in_seen     (port_seen),
+            .out_valid   (slice_valid),
+            .out_ready   (pipe_in_ready[p] & present),
+            .out_data    (pipe_in_data[p])
         );
-
-        assign port_in_ready[p] = slice_ready & core_early_rst_n;
 
         // a pipe disabled in mid-packet takes the rest of the packet
         assign present = was_open[p] & (pipe_enable[p] | in_packet);
@@ -332,14 +336,16 @@ module pie_top (
             .WIDTH      (OUT_WIDTH),
             .RESET_MASK (OUT_CONTROL)
         ) u_out_slice (
-            .clk       (clk),
-            .rst_n     (core_rst_n),
-            .in_valid  (pipe_out_valid[p]),
-            .in_ready  (pipe_out_ready[p]),
-            .in_data   (pipe_out_data[p]),
-            .out_valid (port_out_valid[p]),
-            .out_ready (port_out_ready[p]),
-            .out_data  (port_out_data[p])
+            .clk         (clk),
+            .rst_n       (core_rst_n),
+            .ready_rst_n (core_rst_n),
+            .in_valid    (pipe_out_valid[p]),
+            .in_ready    (pipe_out_ready[p]),
+            .in_data     (pipe_out_data[p]),
+            .in_seen     (),
+            .out_valid   (port_out_valid[p]),
+            .out_ready   (port_out_ready[p]),
+            .out_data    (port_out_data[p])
         );
 
         pie_root_gate u_root_gate (
@@ -348,7 +354,7 @@ module pie_top (
             .scan_en        (scan_en),
             .pipe_busy      (pipe_busy[p]),
             .pipe_out_valid (pipe_out_valid[p]),
-            .port_valid     (port_in_valid[p]),
+            .port_seen      (port_seen),
             .slice_valid    (slice_valid),
             .transfer       (transfer),
             .desc_request   (desc_request[p]),
@@ -363,6 +369,14 @@ module pie_top (
 
         always_ff @(posedge clk) begin
             pipe_rst_n[p] <= core_rst_n;
+        end
+
+        // bist's idle test, a cycle old, with a packet taken in part counted as busy
+        always_ff @(posedge clk) begin
+            if (!core_rst_n)
+                pipe_quiet[p] <= 1'b0;
+            else
+                pipe_quiet[p] <= pipe_idle[p] & ~in_packet;
         end
 
         // an event held over a stopped clock is counted once
@@ -701,7 +715,7 @@ module pie_top (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .start_request (bist_request),
-        .start_allowed (~|pipe_enable & &pipe_idle),
+        .start_allowed (~|pipe_enable & &pipe_quiet),
         .pipe_done     (pipe_bist_done),
         .pipe_fail     (pipe_bist_fail),
         .key_done      (key_bist_done),
