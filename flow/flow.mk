@@ -17,6 +17,7 @@ PIPE_SDC ?= $(PROJECT_DIR)/constraints/pie_pipe_flow.sdc
 PIPE_VIEWS_SDC ?= $(PROJECT_DIR)/constraints/pie_pipe_view.sdc
 TOP_NETLIST ?= $(BUILD)/pie_top/synth/pie_top.v
 TOP_SDC ?= $(PROJECT_DIR)/constraints/pie_top_flow.sdc
+TOP_VIEWS_SDC ?= $(PROJECT_DIR)/constraints/pie_top_view.sdc
 PIPE_UTILIZATION_BAND ?= 53 59
 
 # the platform sets its own list, so this one goes on the command line
@@ -27,6 +28,7 @@ PIPE_VIEWS := $(BUILD)/pie_pipe/views
 PIPE_FINAL := $(BUILD)/pie_pipe/final
 TOP_PLACE := $(BUILD)/pie_top/place
 TOP_FINAL := $(BUILD)/pie_top/final
+TOP_VIEWS := $(BUILD)/pie_top/views
 
 # orfs DESIGN NETLIST SDC TARGETS
 define orfs
@@ -196,21 +198,21 @@ place-top: $(TOP_PLACE)/3_place.odb
 
 # clock tree, with setup repaired in its hook
 $(TOP_PLACE)/4_cts.odb: $(TOP_PLACE)/3_place.odb $(addprefix $(FLOW_DIR)/scripts/,top_clock_pre.tcl clock_tree_pre.tcl \
-		top_clock_post.tcl clock_tree_macros.tcl top_stems.tcl)
+		top_clock_post.tcl clock_tree_macros.tcl)
 	rm -f $(TOP_PLACE)/4_* $(TOP_PLACE)/5_* $(TOP_PLACE)/6_*
 	$(call TOP_ORFS,do-4_1_cts do-4_cts)
 	$(call write_stage_def,pie_top,4_cts)
 	$(call TOP_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=4_cts_timing REPORT_STAGE=4_cts)
 
 # global route, with setup and hold repaired in its hook
-$(TOP_PLACE)/5_1_grt.odb: $(TOP_PLACE)/4_cts.odb $(addprefix $(FLOW_DIR)/scripts/,top_route_pre.tcl top_route_post.tcl top_stems.tcl)
+$(TOP_PLACE)/5_1_grt.odb: $(TOP_PLACE)/4_cts.odb $(addprefix $(FLOW_DIR)/scripts/,top_route_pre.tcl top_route_post.tcl)
 	rm -f $(TOP_PLACE)/5_* $(TOP_PLACE)/6_*
 	$(call TOP_ORFS,do-5_1_grt)
 	$(call write_stage_def,pie_top,5_1_grt)
 	$(call TOP_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=5_1_grt_timing REPORT_STAGE=5_1_grt)
 
 # detailed route, repair on the extracted wires and filler cells
-$(TOP_PLACE)/5_route.odb: $(TOP_PLACE)/5_1_grt.odb $(addprefix $(FLOW_DIR)/scripts/,top_route_eco.tcl top_stems.tcl)
+$(TOP_PLACE)/5_route.odb: $(TOP_PLACE)/5_1_grt.odb $(addprefix $(FLOW_DIR)/scripts/,top_route_eco.tcl)
 	rm -f $(TOP_PLACE)/5_2_* $(TOP_PLACE)/5_3_* $(TOP_PLACE)/6_*
 	$(call TOP_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call write_stage_def,pie_top,5_route)
@@ -231,6 +233,26 @@ $(TOP_FINAL)/pie_top.gds: $(TOP_PLACE)/6_final.odb $(PIPE_FINAL)/pie_pipe.gds
 	cp $(TOP_PLACE)/6_final.def $(TOP_FINAL)/pie_top.def
 	cp $(TOP_PLACE)/6_final.v $(TOP_FINAL)/pie_top.v
 	cp $(TOP_PLACE)/6_final.gds $@
+
+# extracted wires of each final layout, beside its netlist
+$(PIPE_FINAL)/pie_pipe.spef: $(PIPE_FINAL)/pie_pipe.gds
+	cp $(PIPE_PLACE)/6_final.spef $@
+
+$(TOP_FINAL)/pie_top.spef: $(TOP_FINAL)/pie_top.gds
+	cp $(TOP_PLACE)/6_final.spef $@
+
+# the top's own views for the chip, one corner per run
+$(TOP_VIEWS)/pie_top.lef: $(TOP_PLACE)/6_final.odb $(FLOW_DIR)/scripts/top_views.tcl $(TOP_VIEWS_SDC)
+	! grep -q '^ *set_driving_cell' $(TOP_VIEWS_SDC)
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow fast typical; do \
+		$(call TOP_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(abspath $(TOP_VIEWS)) VIEWS_SDC=$(TOP_VIEWS_SDC)) || exit 1; \
+	done
+	test -s $(TOP_VIEWS)/pie_top_slow.lib && test -s $(TOP_VIEWS)/pie_top_fast.lib && test -s $(TOP_VIEWS)/pie_top_typical.lib
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/pie_top.lef
 
 cts-top: $(TOP_PLACE)/4_cts.odb
 grt-top: $(TOP_PLACE)/5_1_grt.odb

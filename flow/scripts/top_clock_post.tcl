@@ -54,11 +54,8 @@ estimate_parasitics -placement
 # over the tree, which only the global routes tell well enough.
 report_worst_slack -max
 report_worst_slack -min
-source [file join [file dirname [info script]] top_stems.tcl]
-set_dont_touch [get_nets $::tvalid_stems]
 repair_timing_helper -setup
-unset_dont_touch [get_nets $::tvalid_stems]
-detailed_placement
+undetailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

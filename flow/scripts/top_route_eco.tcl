@@ -9,10 +9,7 @@ report_worst_slack -min
 report_tns
 
 global_route -start_incremental
-source [file join [file dirname [info script]] top_stems.tcl]
-set_dont_touch [get_nets $::tvalid_stems]
 repair_timing_helper
-unset_dont_touch [get_nets $::tvalid_stems]
-detailed_placement
+undetailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args

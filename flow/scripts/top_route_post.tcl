@@ -2,8 +2,6 @@
 # buffers every wire into or over the partitions against coupling, which no limit asks
 # for, and those buffers filled the channel mouths, so it is skipped.
 global_route -start_incremental
-source [file join [file dirname [info script]] top_stems.tcl]
-set_dont_touch [get_nets $::tvalid_stems]
 repair_timing_helper -setup
 
 # The global routes' estimate of the tree spreads the top's registers over 120 ps where
@@ -12,8 +10,7 @@ repair_timing_helper -setup
 # paths are short, so hold is repaired on it.
 estimate_parasitics -placement
 repair_timing_helper -hold
-unset_dont_touch [get_nets $::tvalid_stems]
-detailed_placement
+undetailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
