@@ -1,5 +1,15 @@
 BUILD := build
 RTL := $(wildcard rtl/*.sv)
+PIPE_RTL := $(addprefix rtl/,pie_pipe.sv pie_ingress.sv pie_tracker.sv pie_realign_strip.sv \
+    pie_realign_insert.sv pie_realign_rotate.sv pie_guard.sv pie_guard_crc.sv pie_pi_check.sv \
+    pie_egress.sv pie_context.sv pie_march.sv pie_clock_gate.sv pie_sram_256x64.sv)
+
+# Content stamps: a stage reruns when the content of its inputs changes, not their dates.
+STAMP_pie_pipe_synth := $(PIPE_RTL) $(addprefix constraints/,pie_pipe_func.sdc pie_pipe_ports.sdc pie_drive.sdc)
+STAMP_pie_top_synth := $(RTL) $(addprefix constraints/,pie_top_func.sdc pie_top_ports.sdc pie_drive.sdc)
+$(BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_$*) | cmp -s - $@ || sha256sum $(STAMP_$*) > $@
 
 # testbench
 BENCH_TOP := pie_top_tb
@@ -66,19 +76,19 @@ sim: sim-simulator sim-verilator
 ci:
 	bash scripts/ci.sh
 
-# hand-off views of both levels; the top's own LEF and Liberty are not written yet
+# hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: $(BUILD)/pie_pipe/final/pie_pipe.gds $(BUILD)/pie_pipe/views/pie_pipe.lef $(BUILD)/pie_top/final/pie_top.gds
+handoff: $(BUILD)/pie_pipe/final/pie_pipe.spef $(BUILD)/pie_pipe/views/pie_pipe.lef \
+		$(BUILD)/pie_top/final/pie_top.spef $(BUILD)/pie_top/views/pie_top.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pie_pipe $(HANDOFF)/pie_top
-	cp $(BUILD)/pie_pipe/final/pie_pipe.gds $(BUILD)/pie_pipe/final/pie_pipe.v $(BUILD)/pie_pipe/place/6_final.spef \
-	    $(BUILD)/pie_pipe/views/pie_pipe.lef $(BUILD)/pie_pipe/views/pie_pipe_slow.lib $(BUILD)/pie_pipe/views/pie_pipe_fast.lib \
-	    $(BUILD)/pie_pipe/views/pie_pipe_typical.lib $(wildcard constraints/pie_pipe_*.sdc) constraints/pie_drive.sdc $(HANDOFF)/pie_pipe
-	cp $(BUILD)/pie_top/final/pie_top.gds $(BUILD)/pie_top/final/pie_top.v $(BUILD)/pie_top/place/6_final.spef \
+	cp $(addprefix $(BUILD)/pie_pipe/final/pie_pipe.,gds v spef) $(BUILD)/pie_pipe/views/pie_pipe.lef \
+	    $(addprefix $(BUILD)/pie_pipe/views/pie_pipe_,slow.lib fast.lib typical.lib) \
+	    $(wildcard constraints/pie_pipe_*.sdc) constraints/pie_drive.sdc $(HANDOFF)/pie_pipe
+	cp $(addprefix $(BUILD)/pie_top/final/pie_top.,gds v spef) $(BUILD)/pie_top/views/pie_top.lef \
+	    $(addprefix $(BUILD)/pie_top/views/pie_top_,slow.lib fast.lib typical.lib) \
 	    $(wildcard constraints/pie_top_*.sdc) constraints/pie_drive.sdc $(HANDOFF)/pie_top
-	mv $(HANDOFF)/pie_pipe/6_final.spef $(HANDOFF)/pie_pipe/pie_pipe.spef
-	mv $(HANDOFF)/pie_top/6_final.spef $(HANDOFF)/pie_top/pie_top.spef
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's checks
 .PHONY: signoff
