@@ -20,7 +20,7 @@ SLOW_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO O
 
 # synthesis: $(1) level, $(2) timing views of its black boxes
 define synthesis_rule
-$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl $(RTL) $(wildcard constraints/*.sdc) $(2)
+$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl $(BUILD)/stamps/$(1)_synth.sha $(2)
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	$(SYNTHESIS) tools/synth.tcl $(1) $$(@D) $(SYNTH_THREADS) $(2) > $$(@D)/synth.log 2>&1 \
