@@ -55,7 +55,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper -setup
-undetailed_placement
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -10,6 +10,6 @@ report_tns
 
 global_route -start_incremental
 repair_timing_helper
-undetailed_placement
+detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args

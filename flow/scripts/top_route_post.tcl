@@ -10,7 +10,7 @@ repair_timing_helper -setup
 # paths are short, so hold is repaired on it.
 estimate_parasitics -placement
 repair_timing_helper -hold
-undetailed_placement
+detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
