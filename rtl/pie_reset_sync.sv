@@ -23,6 +23,13 @@ module pie_reset_sync #(
         retimed <= stages[1];
     end
 
+    // The pin's term of the test bypass stays a gate of its own. Merged with the rest of the
+    // multiplexer it formed a consensus term through which timing found the pin reaching every
+    // register in functional mode, although test_mode is held low there.
+    (* keep *) logic pin_in_test;
+
+    assign pin_in_test = test_mode & reset_pin_n;
+
     // A registered early reset leads the logic's reset by one cycle, so that port ready
     // registers clocked by it are low in every cycle in which the logic is in reset.
     // The other form falls with the pin and only gates ports, so no register captures it.
@@ -33,11 +40,11 @@ module pie_reset_sync #(
             settled <= retimed;
         end
 
-        assign reset_n = test_mode ? reset_pin_n : settled;
-        assign early_reset_n = test_mode ? reset_pin_n : retimed;
+        assign reset_n = pin_in_test | (~test_mode & settled);
+        assign early_reset_n = pin_in_test | (~test_mode & retimed);
     end else begin : g_pin
-        assign reset_n = test_mode ? reset_pin_n : retimed;
-        assign early_reset_n = test_mode ? reset_pin_n : stages[1];
+        assign reset_n = pin_in_test | (~test_mode & retimed);
+        assign early_reset_n = pin_in_test | (~test_mode & stages[1]);
     end
 
 endmodule
