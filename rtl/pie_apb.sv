@@ -167,7 +167,8 @@ module pie_apb (
     end
 
     // response
-    assign pready = early_rst_n & access & (~held_core | state == RESPOND);
+    // ready waits for the retimed reset too, so that an access never ends while the logic is in reset
+    assign pready = early_rst_n & rst_n & access & (~held_core | state == RESPOND);
     assign pslverr = pready & (held_error | (held_core & response_error));
     assign prdata = held_core ? response_data : held_data;
 
