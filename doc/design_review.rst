@@ -2,7 +2,7 @@ Phalarope-PIE design review
 ===========================
 
 The plan was reviewed twice before design work, against the requirements alone, by
-reviewers who had no part in it. Each finding below was shown with a concrete failing case
+reviewers who had no part in it, and again after each change to its architecture. Each finding below was shown with a concrete failing case
 and has been fixed in the plan. The last column names the testbench run or the check that
 covers it.
 
@@ -202,3 +202,59 @@ The outline was reviewed again against the first placement at full size.
        re-derived from the measured cell area. The partition pitch becomes 146.88 um and the
        die 209.088 x 603.072 um.
      - floorplan check script at every placement (utilization 53 to 59%)
+
+Port and reset changes
+----------------------
+
+Timing at the routed top missed on paths from the stream ports into clock-gate enables, from
+the reset synchronizer to the ``tready`` outputs and from ``apb_paddr`` to ``apb_prdata``.
+The input slices now raise ``tready`` after ``tvalid`` and load on their ready register,
+the core reset is retimed twice with ``tready`` reset from the first stage, BIST's idle
+check is registered, and the APB slave registers its decode in the setup phase. The
+changed plan was reviewed against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - An APB access whose setup phase falls in the last cycle of an APB reset ends while
+       the APB logic is still in reset, so a write there is dropped.
+     - The setup-phase registers load in every setup phase, reset or not, and
+       ``apb_pready`` also waits for the retimed reset.
+     - apb_reset (writes started over the first cycles after ``presetn`` rises)
+   * - C2
+     - moderate
+     - A packet cut by a core reset had no defined outcome: a source that resumed in mid
+       packet would start a new packet from an arbitrary ``tuser``.
+     - The interface states that a core reset ends every packet in flight, sources start
+       again with a first beat, and cut output packets are not completed.
+     - core_reset
+   * - C3
+     - minor
+     - Output ``tvalid`` falls one edge after input ``tready``, against the interface's
+       single reset cycle.
+     - The interface gives each edge: ``tready`` low from the second edge after
+       ``rst_n`` falls, the logic and output ``tvalid`` from the third, no beat moving
+       before the fifth edge after it rises.
+     - core_reset
+   * - C4
+     - minor
+     - The hold time of ``tready`` after the last ``tvalid`` was stated three ways.
+     - One rule: ``tready`` is high when the slice has room and ``tvalid`` was high in one
+       of the four cycles before.
+     - a monitor in every run, and gaps of 1 to 6 cycles in a directed case
+   * - C5
+     - minor
+     - The idle terms of a BIST start differed between the plan and the interface, and a
+       pipe disabled in mid packet refuses a start while STATUS shows it idle.
+     - The interface lists the terms once. STATUS shows ``busy`` only, so software
+       finishes every packet before BIST (not changed).
+     - bist (start refused with a packet taken in part)
+

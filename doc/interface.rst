@@ -67,13 +67,17 @@ Output ``tuser`` is valid on the last beat and is zero on every other beat. ``td
 whose ``tkeep`` bit is zero are zero.
 
 A stream's ``tvalid`` and ``tready`` follow AXI4-Stream: a beat moves in a cycle in which
-both are high, and a source holds its beat until it moves. ``tready`` of every input
-stream and ``tvalid`` of every output stream are low while the core domain is in reset.
-An input stream's ``tready`` waits for ``tvalid``. It rises in the cycle after ``tvalid``
-rises, stays high while the slice has room, and falls three cycles after ``tvalid`` was last
-high, so the first beat after a gap of more than three cycles moves one cycle after it is
-presented. The core domain is in reset from the second rising edge of ``clk`` after
-``rst_n`` falls to the fourth after it rises.
+both are high, and a source holds its beat until it moves. An input stream's ``tready``
+waits for ``tvalid``. It is high in a cycle when the input slice has room and ``tvalid``
+was high in one of the four cycles before, so gaps of up to three cycles cost nothing and
+the first beat after a longer gap moves one cycle after it is presented.
+
+Counted in rising edges of ``clk`` after ``rst_n`` falls, input ``tready`` is low from the
+second edge on, and the core logic takes its reset values from the third, output ``tvalid``
+included. After ``rst_n`` rises, the logic takes its reset values up to the fourth edge,
+input ``tready`` can rise after the fourth, and the fifth is the first edge at which a beat
+can move. A core reset ends every packet in flight. The sources must start again with the
+first beat of a packet, and output packets that the reset cut short are not completed.
 Every packet of a flow names the same key, and a key must not be written while a flow
 that uses it is in progress.
 
@@ -315,10 +319,9 @@ after a core reset                           If the core had already written a k
                                              the reset, the entry holds either the whole old
                                              or the whole new value, the same in both copies,
                                              and software must write it again
-BIST start with a pipe enabled, a beat in a  refused: BIST_STATUS[2] is set, the access
-pipe or its input slice in the cycle before, itself completes without error
-a packet taken in part, a descriptor
-outstanding or BIST running
+BIST start while BIST runs, a pipe is       refused: BIST_STATUS[2] is set, the access
+enabled, or any pipe was not idle in the     itself completes without error
+cycle before (see below)
 CTRL or KEY_WRITE while BIST runs            ``apb_pslverr`` and no effect
 pipe disabled in the middle of a packet      the packet is accepted to its end, and the next
                                              packet waits at the input port
@@ -333,6 +336,12 @@ core reset alone                             every pipe is flushed, context vali
 BIST writes patterns into every word of every SRAM and leaves every word zero, so every key
 entry is invalid after it and must be written before pipes are enabled. A core reset during
 BIST stops it and leaves the SRAMs partly written, so every key must then be written again.
+
+A pipe is idle for a BIST start when, in the cycle before the start, its ``busy`` is low,
+it has no output beat waiting, its input slice is empty, its input ``tvalid`` was low in the
+three cycles before that, no beat went into it in the three cycles before that, it has no
+descriptor request outstanding, and it has not taken part of a packet. STATUS shows
+``busy`` only, so software finishes every packet before it starts BIST.
 
 KEY_DATA0 to KEY_DATA3 and SCRATCH are cleared by the APB reset. An access that an APB reset
 cuts short may still take effect in the core domain. Each reset must be held for at least

@@ -338,11 +338,11 @@ Top
      - two-flop synchronizers and reset synchronizers
 
 Each input slice raises ``tready`` in the cycle after it sees ``tvalid`` and keeps it up
-while it has room and for three cycles after the last ``tvalid``. Its registers then load
-on its own ready register alone, so no clock-gate enable at the top waits for an input
-port, and they stay still while the stream is idle. A stream that sends without gaps is
-not slowed. The first beat after a gap of more than three cycles is accepted one cycle
-after it is presented.
+while it has room and ``tvalid`` was high in one of the last four cycles. Its registers load
+whenever their entry is free and ready is up, whether or not a beat moves, so no
+clock-gate enable at the top waits for an input port, and they stay still while the
+stream is idle. Gaps of up to three cycles cost nothing. The first beat after a longer gap
+is accepted one cycle after it is presented.
 
 The input slices also apply the pipe enables of CTRL. A pipe that is disabled in the middle
 of a packet takes the packet to its end, and the next packet waits in the slice. A slice
@@ -474,8 +474,7 @@ domain before it fans out, which makes both the assertion and the release of res
 paths. The core reset is retimed twice. The first retimed stage resets the ready
 registers of the input slices, and the second resets everything else, so each input
 stream's ``tready`` is a register output that is low in every cycle in which the logic
-behind it is in reset. The core logic is in reset from the second rising edge of the
-clock after ``rst_n`` falls to the fourth after it rises.
+behind it is in reset. The interface document gives the cycles (Streams).
 The functional registers reset synchronously from that retimed reset, and the clock must
 run while a reset is asserted. The clock gates are open while their reset is asserted. Each
 partition's ``rst_n`` comes from a register in the spine beside it.
@@ -518,21 +517,21 @@ is the OR of these terms:
 
 - the pipe's ``busy``, which counts the input pin register
 - a beat waiting in the pipe's input slice at the top
-- the three cycles after each transfer into the pipe, which cover the registers between the
-  handover and ``busy``
-- a descriptor request outstanding
-- BIST running
-- the core reset asserted, and the four cycles after it
-- the gate override (CTRL[8]), a core-domain register written through the handshake
 - ``tvalid`` of the pipe's input stream in any of the last three cycles, from the input
   slice's registers, so that the gate opens in the cycle in which the slice raises
   ``tready`` and the request still leaves 3 cycles after the beat is accepted
+- the three cycles after each transfer into the pipe, which cover the registers between the
+  handover and ``busy``
+- a descriptor request made or outstanding
 - the pipe's ``out_tvalid``, so that an output transfer, whose ``out_tready`` goes straight
   into the egress register's enable, never meets a stopped clock
+- BIST running
+- the core reset asserted, and the four cycles after it
+- the gate override (CTRL[8]), a core-domain register written through the handshake
 
-BIST's idle check uses the same terms, registered, so a start is judged by the cycle before
-it. A pipe that has taken part of a packet also counts as busy, and a start is refused
-while any beat is in a pipe or a packet is partly taken.
+BIST's idle check uses the first six of these terms, registered, so a start is judged by
+the cycle before it. A pipe that has taken part of a packet also counts as busy, and a start
+is refused while any beat is in a pipe or a packet is partly taken.
 Error events are counted only in a cycle after one in which the pipe's gate was open, so
 an event held over a stopped clock counts once.
 

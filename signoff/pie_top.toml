@@ -36,6 +36,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the APB protection type is accepted and not used: every access is served alike"
+
+# clock-domain crossings: the four-phase handshake between the APB and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_request", "u_core_regs.acknowledge"]
+reason = "request and acknowledge of the handshake, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_write", "u_apb.core_address", "u_apb.core_data", "u_apb.key_data"]
+reason = "held while the request is up; the core side loads them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.response_error", "u_core_regs.response_data"]
+reason = "held while the acknowledge is up; the APB side loads them on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stages"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the APB reset synchronizer"
+
 # driving cell and load of the constraints
 [[timing.port]]
 name = "*"
