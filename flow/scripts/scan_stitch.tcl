@@ -95,6 +95,38 @@ proc serpentine {insts} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# The port's buffer, where it alone drives the port's net and the stitching has left its
+# input undriven (the chain's last partition fed it), else NULL. A buffer fed by a tie
+# cell is left to the flow, which removes it once the port is taken off it.
+proc port_buffer {net} {
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return "NULL"
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return "NULL"
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match HB* $master]} {
+    return "NULL"
+  }
+  set input [input_of $inst]
+  if {$input eq "NULL" || ([$input getNet] ne "NULL" && [driver_of [$input getNet]] ne "NULL")} {
+    return "NULL"
+  }
+  return $inst
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
 proc drop_dead_tie {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     return 0
@@ -242,11 +274,21 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
   }
   set port [$block findBTerm "scan_out\[$k\]"]
   set old [$port getNet]
-  $port connect $previous
+  set buffer [port_buffer $old]
+  if {$buffer ne "NULL"} {
+    # the port's buffer stays, and the chain takes its input
+    set buffer_input [input_of $buffer]
+    set dangling [$buffer_input getNet]
+    $buffer_input disconnect
+    drop_dead_tie $dangling
+    $buffer_input connect $previous
+  } else {
+    $port connect $previous
 
-  # a constant net that still feeds other pins gives up the port's name
-  if {![drop_dead_tie $old] && [$old getName] eq [$port getName]} {
-    $old rename "scan_out_${k}_constant"
+    # a constant net that still feeds other pins gives up the port's name
+    if {![drop_dead_tie $old] && [$old getName] eq [$port getName]} {
+      $old rename "scan_out_${k}_constant"
+    }
   }
   utl::info FLW 922 "scan chain $k: [llength [lindex $chains $k]] elements"
 }
