@@ -15,6 +15,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PIPE_VIE
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PIPE_VIEWS)/pie_pipe_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PIPE_VIEWS)/pie_pipe_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PIPE_VIEWS)/pie_pipe_typical.lib
 
 # synthesis
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/pie_top/synth/pie_top.v
