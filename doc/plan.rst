@@ -728,13 +728,15 @@ spine                               x 77.76 to 132.192
 transmit column                     x 132.192 to 201.312
 partition rows 0 to 3               y 12.096, 158.976, 305.856, 452.736
 channels 1 to 3                     y 150.336, 297.216, 444.096
-receive key copy (R0, pins west)    x 88.236, y 185.76
+receive key copy (R0, pins west)    x 88.02, y 185.76
 transmit key copy (MY, pins east)   x 104.976, y 185.76
 ``clk`` pin                         west edge, y 301.548
 =================================== =======================================
 
 The key tables stand back to back at the spine centre line within the span of row 1 (y
-158.976 to 297.216), the second row from the south, and clear of all passage mouths. Their
+158.976 to 297.216), the second row from the south, and clear of all passage mouths. Four
+sites (0.216 um) between them keep the receive copy's supply pins clear of the other
+copy's obstruction. Their
 lower edge (185.76 um) is a multiple of 2.16 um, on the top's rows and M4 tracks. The port
 registers of each stream stand in the spine strip beside its passage mouth, and the fan-out
 registers and root gates beside each partition's mid-edge pins.

@@ -469,10 +469,13 @@ def check_top(checker):
             checker.fail("key table %s lies outside the spine" % name)
         if row_2 and not (row_2[1] <= box[1] and box[3] <= row_2[3]):
             checker.fail("key table %s lies outside the span of row 2" % name)
+    # back to back: four sites and the rounding of the width to the site step between them, which
+    # keep one's supply pins clear of the other
     if len(tables) == 2:
         first, second = (checker.box(name) for name in tables)
-        if abs(min(first[2], second[2]) - max(first[0], second[0])) > 0.1:
-            checker.fail("key tables do not stand back to back")
+        gap = max(first[0], second[0]) - min(first[2], second[2])
+        if gap < -1e-6 or gap >= 5 * 0.054:
+            checker.fail("key tables do not stand back to back (%.3f um apart)" % gap)
 
     # pins: trn_ west, dma_ east, apb_, resets, scan and test south, clk west at mid height
     positions = checker.pin_positions()
