@@ -17,3 +17,6 @@ CHECK_SIMULATE = $(SIMULATOR) sim --threads $(CHECK_THREADS) --build-threads $(C
 
 # power analysis sessions
 CHECK_POWER_SESSION = $(OPENROAD_EXE) -no_init -threads $(CHECK_THREADS) -exit
+
+# flat timing sessions, two of which run at once
+CHECK_TIMING_SESSION = sta -no_init -no_splash -threads 2 -exit
