@@ -227,3 +227,54 @@ has not been laid out from that RTL yet. Its other finding stands: ``scan_out[2:
 unknown in functional mode until the last flip-flop of each of those chains is first
 loaded, because those flip-flops hold data and have no reset. They are test outputs,
 defined only in shift mode, and are listed as open.
+
+March BIST on the netlists
+--------------------------
+
+``bist_sim.py`` runs the march C- BIST of every SRAM on the netlists in Verilator, with
+the cell models written from the Liberty and the testbench's SRAM models. Every
+flip-flop and every SRAM word starts from a random value (seed 1), so that a word that
+BIST leaves unwritten is seen. The script finds the SRAMs in the netlists and fails
+unless the partition holds 2 and the top 18.
+
+At the partition (``check-bist-pipe``), ``tests/bist/pie_pipe_bist_tb.sv`` resets the
+partition with every stream idle, pulses ``bist_start`` twice, and checks that ``busy``
+and ``bist_busy`` stay high until the one-cycle ``bist_done``, that ``bist_fail`` is zero
+and holds, and that both context SRAMs hold only zero words afterwards. At the top
+(``check-bist-top``), the testbench's ``bist`` run drives the top's netlist, with all
+eight partitions as the partition's netlist, through the APB port with ``scan_en`` and
+``test_mode`` low. That run checks refused starts, BIST_STATUS, BIST_FAIL, the keys and
+contexts found invalid afterwards, and SRAM enables against accesses. A wrapper
+(``tests/bist/pie_top_bist_tb.sv``) also reads all 18 SRAMs at the first read of a
+finished BIST after each BIST_CTRL write, and fails on a nonzero word, a BIST_STATUS
+without the pass bit or a nonzero BIST_FAIL.
+
+Both levels were checked on their routed netlists (``final``, the partition's written at
+12:29 and the top's at 13:19), copied aside so that both runs saw the same files. Times
+are wall clock with 4 build jobs.
+
+========= ============================= ========================== ====== ====== ======
+level     runs                          cycles                     build  run    result
+========= ============================= ========================== ====== ====== ======
+pie_pipe  2 starts, 2 finished          5,123 from start to done   38 s   < 1 s  pass
+pie_top   15 BIST_CTRL writes, 10 done  60,532 for the whole run   509 s  14 s   pass
+========= ============================= ========================== ====== ====== ======
+
+A BIST takes 5,123 cycles from the start pulse at the partition's pin to ``bist_done``,
+which is the 5,120 accesses of both backgrounds and 3 cycles more. At the top all 18
+SRAMs read zero at each of the 10 finished runs, and enable cycles equalled access
+cycles in every SRAM (51,219 to 51,310).
+
+The failing case ties data input 63 of ``u_context.u_ram_lo`` to one
+(``tests/cases/pie_pipe_sram_bit_stuck.sed``, ``make check-bist-bad``). The partition
+then reports ``bist_fail`` 01 in both runs and that SRAM holds 256 nonzero words. Under
+the top, with the same netlist in all eight partitions, every finished run reads
+BIST_STATUS 0x2 (done without pass, or 0x6 after a refused start) and BIST_FAIL
+0x0000_5555 (the low context SRAM of every pipe), the same eight SRAMs hold 256 nonzero
+words each, and the testbench fails with 20 errors.
+
+The simulation is two-state and without delays, so unknown values and timing are not
+checked here, and the SRAM model has no faults of its own, so the run covers the BIST
+logic and its wiring to the macro pins but not the march's fault coverage. No testbench
+run resets the core during BIST. The same checks passed earlier on the top's placed
+netlist, before its clock tree.

@@ -31,13 +31,14 @@ grep -E '$(3)' $(CHECK_DIR)/bad/$(1).log || { cat $(CHECK_DIR)/bad/$(1).log; ech
 endef
 
 .PHONY: checks checks-bad check-scan-pipe check-scan-top check-scan-bad check-xcheck check-xcheck-netlist \
-    check-xcheck-bad check-cells check-cells-bad check-channels check-channels-bad check-sram check-sram-bad \
-    check-power check-power-bad check-ir check-ir-bad
+    check-xcheck-bad check-bist-pipe check-bist-top check-bist-bad check-cells check-cells-bad check-channels \
+    check-channels-bad check-sram check-sram-bad check-power check-power-bad check-ir check-ir-bad flat-timing \
+    flat-timing-bad
 
-checks: check-scan-pipe check-scan-top check-xcheck check-xcheck-netlist check-cells check-channels check-sram \
-    check-power check-ir
-checks-bad: check-scan-bad check-xcheck-bad check-cells-bad check-channels-bad check-sram-bad check-power-bad \
-    check-ir-bad
+checks: check-scan-pipe check-scan-top check-xcheck check-xcheck-netlist check-bist-pipe check-bist-top check-cells \
+    check-channels check-sram check-power check-ir flat-timing
+checks-bad: check-scan-bad check-xcheck-bad check-bist-bad check-cells-bad check-channels-bad check-sram-bad \
+    check-power-bad check-ir-bad flat-timing-bad
 
 # scan shift through every chain
 check-scan-pipe: $(CHECK_MODELS)
@@ -73,6 +74,32 @@ check-xcheck-bad:
 	sed -f tests/cases/pie_axis_slice_lost_reset.sed rtl/pie_axis_slice.sv > $(CHECK_DIR)/bad/xcheck/rtl/pie_axis_slice.sv
 	$(call bad_case,xcheck,python3 $(CHECK_SCRIPTS)/xcheck.py --rtl $(CHECK_DIR)/bad/xcheck/rtl \
 	    --work $(CHECK_DIR)/bad/xcheck --simulate '$(CHECK_SIMULATE)',tvalid=x)
+
+# march BIST of every SRAM, at the partition's bist ports and at the top over APB
+# words start random, so that the zero check sees a word that BIST leaves unwritten
+CHECK_VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+    -j $(CHECK_THREADS) --timescale $(BENCH_TIMESCALE) --Mdir {work}/obj --top-module {top} -o {work}/bench -f {files}
+
+check-bist-pipe: $(CHECK_MODELS)
+	$(call check_log,bist_pipe,python3 $(CHECK_SCRIPTS)/bist_sim.py pie_pipe $(CHECK_PIPE_NETLIST) \
+	    --models $(CHECK_MODELS) --work $(CHECK_DIR)/bist_pipe --build '$(CHECK_VERILATE)')
+
+check-bist-top: $(CHECK_MODELS)
+	$(call check_log,bist_top,python3 $(CHECK_SCRIPTS)/bist_sim.py pie_top $(CHECK_TOP_NETLIST) \
+	    --block $(CHECK_PIPE_NETLIST) --models $(CHECK_MODELS) --work $(CHECK_DIR)/bist_top --build '$(CHECK_VERILATE)')
+
+# one data input of a context SRAM stuck at one, alone and under the top
+check-bist-bad: $(CHECK_MODELS)
+	mkdir -p $(CHECK_DIR)/bad/bist
+	sed -f tests/cases/pie_pipe_sram_bit_stuck.sed $(CHECK_PIPE_NETLIST) > $(CHECK_DIR)/bad/bist/pie_pipe.v
+	! cmp -s $(CHECK_PIPE_NETLIST) $(CHECK_DIR)/bad/bist/pie_pipe.v
+	$(call bad_case,bist_pipe,python3 $(CHECK_SCRIPTS)/bist_sim.py pie_pipe $(CHECK_DIR)/bad/bist/pie_pipe.v \
+	    --models $(CHECK_MODELS) --work $(CHECK_DIR)/bad/bist/pipe --build '$(CHECK_VERILATE)',bist_fail 01)
+	grep -q 'u_ram_lo.u_ram holds 256 nonzero words' $(CHECK_DIR)/bad/bist_pipe.log
+	$(call bad_case,bist_top,python3 $(CHECK_SCRIPTS)/bist_sim.py pie_top $(CHECK_TOP_NETLIST) \
+	    --block $(CHECK_DIR)/bad/bist/pie_pipe.v --models $(CHECK_MODELS) --work $(CHECK_DIR)/bad/bist/top \
+	    --build '$(CHECK_VERILATE)',BIST_STATUS [0-9a-f]+ without the pass bit)
+	grep -q 'BIST_FAIL 00005555' $(CHECK_DIR)/bad/bist_top.log
 
 # SLVT share and flops behind a clock gate, for the chip
 check-cells:
@@ -125,3 +152,54 @@ check-ir-bad:
 	$(call bad_case,ir,python3 $(CHECK_SCRIPTS)/ir_budget.py --partition-report tests/cases/ir_pie_pipe_report.json \
 	    --top-report tests/cases/ir_pie_top_report.json --partition-limits signoff/pie_pipe.limits.toml \
 	    --top-limits signoff/pie_top.limits.toml,VDD: .* over 3%)
+
+# flat timing of both final netlists, every partition copy with its own parasitics
+FLAT_DIR := $(CHECK_DIR)/flat_timing
+FLAT_PIPE_NETLIST ?= $(BUILD)/pie_pipe/final/pie_pipe.v
+FLAT_PIPE_SPEF ?= $(BUILD)/pie_pipe/final/pie_pipe.spef
+FLAT_TOP_NETLIST ?= $(BUILD)/pie_top/final/pie_top.v
+FLAT_TOP_SPEF ?= $(BUILD)/pie_top/final/pie_top.spef
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_PATHS ?= 5
+FLAT_TIME_LIMIT ?= 3600
+
+# Liberty of each corner, SRAMs by their typical view. Two fast RVT files of the simple
+# cells stand side by side, and the flow's fast corner takes the older one.
+FLAT_LIBERTY_slow := $(SLOW_LIBERTY)
+FLAT_LIBERTY_fast := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+    $(firstword $(sort $(wildcard $(LIBRARY_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))) \
+    $(LIBRARY_DIR)/fakeram_256x64.lib $(LIBRARY_DIR)/fakeram_256x128.lib
+
+# flat_session MODE CORNER SDC FOLDER
+flat_session = mkdir -p $(4) && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUT=$(4) FLAT_PATHS=$(FLAT_PATHS) \
+    FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_PIPE_NETLIST=$(FLAT_PIPE_NETLIST) FLAT_PIPE_SPEF=$(FLAT_PIPE_SPEF) \
+    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) timeout $(FLAT_TIME_LIMIT) \
+    $(CHECK_TIMING_SESSION) $(CHECK_SCRIPTS)/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1
+
+# flat_verdict FOLDER SESSIONS: the summary of each session, failing on a missing one or a negative slack
+flat_verdict = status=0; \
+    for session in $(2); do \
+        if [ -s $(1)/$$session.summary ]; then cat $(1)/$$session.summary; \
+        else tail -n 5 $(1)/$$session.log; echo "flat $$session: the session failed ($(1)/$$session.log)"; status=1; fi; \
+    done; \
+    cat $(1)/*.summary 2>/dev/null | awk 'NF != 11 || $$1 != "flat" { print "unreadable summary: " $$0; failed = 1; next } \
+        { for (i = 4; i < NF; i += 2) \
+        if ($$(i + 1) !~ /^-?[0-9]+\.[0-9]+$$/) { print "flat " $$2 " " $$3 ": " $$i " is not a number"; failed = 1 } \
+        else if ($$(i + 1) ~ /^-/) { print "flat " $$2 " " $$3 ": " $$i " " $$(i + 1) " is negative"; failed = 1 } } \
+        END { exit failed }' || status=1; \
+    test $$status -eq 0
+
+$(FLAT_DIR)/%.summary:
+	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/pie_top_$(word 1,$(subst _, ,$*)).sdc,$(@D))
+
+# four sessions, two at a time
+flat-timing:
+	rm -rf $(FLAT_DIR)
+	-$(MAKE) --no-print-directory -k -j 2 $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.summary)
+	@$(call flat_verdict,$(FLAT_DIR),$(FLAT_SESSIONS))
+
+# functional mode at the slow corner with 200 ps more setup uncertainty on the core clock
+flat-timing-bad:
+	rm -rf $(CHECK_DIR)/bad/flat_timing
+	$(call bad_case,flat_timing,$(call flat_session,func,slow,tests/cases/pie_top_func_tight.sdc,$(CHECK_DIR)/bad/flat_timing); \
+	    $(call flat_verdict,$(CHECK_DIR)/bad/flat_timing,func_slow),flat func slow: boundary_setup_ns -[0-9.]+ is negative)
