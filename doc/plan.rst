@@ -757,7 +757,10 @@ The top adds its own rails in the spine and strips, M7 straps over everything an
 M9 mesh. The mesh is centred on the die and fed by VDD and VSS bumps at a 50 um pitch on
 each rail. VDD bumps stand at x = 17, 67, 117 and 167 um and y = 14 + 50j, and VSS bumps at
 x = 42, 92, 142 and 192 um and y = 39 + 50j, for j = 0 to 11, which gives 48 bumps per rail.
-These bump sites are the top's power sources in the IR check.
+Each rail's M8 and M9 strap is a bundle of five 1.6 um straps, 4.2 um apart and centred on
+its bumps' row or column, because a single strap of these thin layers dropped 4 to 5% of
+the supply. Each bump is a 16 um pad over the middle strap of its bundle, and the IR check
+feeds it at nine points along that strap under the pad.
 
 Clocking
 --------

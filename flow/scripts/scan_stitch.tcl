@@ -199,14 +199,36 @@ foreach inst $partitions {
   dict set domain_of $inst [clock_root [$inst findITerm clk]]
 }
 
-# partitions: north up the west column, south down the east column
-set die_centre [expr {[[$block getDieArea] xCenter]}]
-set keyed {}
-foreach inst $partitions {
-  lassign [centre $inst] x y
-  lappend keyed [list [expr {$x < $die_centre ? $y : 2 * [[$block getDieArea] yMax] - $y}] $inst]
+# Partitions keep the order in which the RTL chains them, right behind the scan inputs, so
+# that each partition's scan inputs are driven as in the synthesized netlist and the
+# equivalence of the partitions' inputs holds. The top's own flops follow them.
+proc through_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set load [lindex [$net getITerms] 0]
+    set master [[[$load getInst] getMaster] getName]
+    if {![$load isInputSignal] || !([string match BUF* $master] || [string match HB* $master])} {
+      break
+    }
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+  return $net
 }
-set loop [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+
+set loop {}
+set net [through_buffers [[$block findBTerm {scan_in[0]}] getNet]]
+while {[llength $loop] < [llength $partitions]} {
+  set next "NULL"
+  foreach inst $partitions {
+    if {[[$inst findITerm {scan_in[0]}] getNet] eq $net} {
+      set next $inst
+    }
+  }
+  if {$next eq "NULL"} {
+    utl::error FLW 924 "the partitions' scan chain breaks after [llength $loop] of [llength $partitions] partitions"
+  }
+  lappend loop $next
+  set net [[$next findITerm {scan_out[0]}] getNet]
+}
 
 set chains {}
 foreach domain $order {
@@ -233,11 +255,9 @@ foreach domain $order {
       lappend members $inst
     }
     if {$domain eq [lindex $order 0]} {
-      foreach partition $loop {
-        if {[dict get $domain_of $partition] eq $domain} {
-          lappend members $partition
-        }
-      }
+      set members [concat [lmap partition $loop {
+        expr {[dict get $domain_of $partition] eq $domain ? $partition : [continue]}
+      }] $members]
     }
     lappend chains $members
   }
@@ -251,7 +271,7 @@ foreach domain $order {
 # stitch each chain from scan_in[k] to scan_out[k]
 set total 0
 for {set k 0} {$k < [llength $chains]} {incr k} {
-  set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
+  set previous [through_buffers [[$block findBTerm "scan_in\[$k\]"] getNet]]
   foreach member [lindex $chains $k] {
     if {[[$member getMaster] isBlock]} {
       set input [$member findITerm "scan_in\[$k\]"]

@@ -1,6 +1,28 @@
 set block [ord::get_db_block]
 
-# a bump of each rail wherever its M8 and M9 straps cross, 50 um apart on each rail
+# each rail's straps come in bundles of five, and a bump stands over the middle one
+proc bundle_middles {spans} {
+  set step [ord::microns_to_dbu 4.2]
+  set tolerance [ord::microns_to_dbu 0.1]
+  set centres [lmap span $spans {expr {([lindex $span 0] + [lindex $span 1]) / 2}}]
+  set middles {}
+  foreach span $spans centre $centres {
+    set neighbours 0
+    foreach other $centres {
+      foreach offset [list [expr {-2 * $step}] [expr {-$step}] $step [expr {2 * $step}]] {
+        if {abs($other - $centre - $offset) <= $tolerance} {
+          incr neighbours
+        }
+      }
+    }
+    if {$neighbours == 4} {
+      lappend middles $span
+    }
+  }
+  return $middles
+}
+
+# a bump of each rail wherever the middle straps of its M8 and M9 bundles cross, 50 um apart
 set bumps [open $::env(RESULTS_DIR)/bumps.csv w]
 puts $bumps "net,layer,x_um,y_um"
 foreach name {VDD VSS} {
@@ -18,6 +40,8 @@ foreach name {VDD VSS} {
       }
     }
   }
+  set rows [bundle_middles [lsort -unique $rows]]
+  set columns [bundle_middles [lsort -unique $columns]]
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $name]

@@ -22,8 +22,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_y -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_x -starts_with POWER
+
+# M8 and M9 have a high sheet resistance, and one 1.6 um strap a rail dropped 4 to 5% at
+# the top. Each rail's strap is a bundle of five, 4.2 um apart, centred under its bumps.
+# Each strap stays under 1.805 um, above which vias from above need two cuts, and the
+# grid builder drops straps of one net that stand closer than about 2.5 um.
+foreach {layer start} [list M8 $mesh_y M9 $mesh_x] {
+  foreach {net shift} {VDD 0 VSS 25} {
+    for {set strap -2} {$strap <= 2} {incr strap} {
+      add_pdn_stripe -grid core -layer $layer -width 1.6 -pitch 50 -nets $net \
+        -offset [expr {$start + $shift + 4.2 * $strap}]
+    }
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
