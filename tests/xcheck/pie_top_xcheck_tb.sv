@@ -166,9 +166,8 @@ module pie_top_xcheck_tb;
             names = {names, $sformatf(" apb_pready=%b", apb_pready)};
         if ($isunknown(apb_pslverr))
             names = {names, $sformatf(" apb_pslverr=%b", apb_pslverr)};
-        for (int c = 0; c < 5; c++)
-            if ($isunknown(scan_out[c]))
-                names = {names, $sformatf(" scan_out[%0d]=%b", c, scan_out[c])};
+        // scan_out is left out: in functional mode it shows the last flop of a chain, which
+        // has no reset, and it is defined in shift mode only
         return names;
     endfunction
 
