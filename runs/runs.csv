@@ -27,3 +27,9 @@ top_route_7,2026-12-20,c051940+,pie_top,6_final,-0.022,-0.214,0.025,31,0,7965.2,
 top_route_8,2026-12-20,a321613+,pie_top,6_final,-0.040,-0.129,0.022,1,0,7751.7,69,56104,flow of top_route_7 on the netlist with misaligned APB writes dropped (92540e4); built by make handoff; fast +0.167 and +0.009; 7066 hold cells; misses are reset to tready outputs and tvalid to slice enables; GDS
 top_route_9,2026-12-20,a321613+,pie_top,5_route,,,,,2658,9068.8,,72000,top_route_8 with a setup margin of 10 ps in every repair: 72000 cells at global route and the repair after routing left 2658 router violations; extraction refused the layout; dropped
 signoff_top_1,2026-12-20,a321613+,pie_top,signoff,-0.022,-0.207,0.005,1,0,7751.7,69,56104,slack electrical clocks on top_route_8: electrical and clocks pass (latency 489 ps; skew 58 ps; port skew 36 ps; slew 26.4 ps); slack fails on 31 setup ends at SS (tvalid to slice enables) and dma_tx1_tready -0.009
+pipe_route_5,2026-12-20,2172bd0,pie_pipe,6_final,0.047,0.000,0.012,0,0,4209.3,59.2,25360,the partition's flow again on a new machine from the same netlist at 8 threads: every figure equal to signoff_pipe_1's layout; views one corner per run
+top_place_8,2026-12-20,2172bd0,pie_top,3_place,-0.100,-1.931,0.001,,,6565.7,,45152,first placement after the port changes: apb_paddr to apb_prdata through the read multiplexer 100 ps short (700 ps between the APB budgets); APB decode then registered in the setup phase
+top_route_10,2026-12-20,170639a+,pie_top,6_final,0.001,0.000,0.007,,0,7920.6,,59728,RTL of 2172bd0 with the reset bypass kept apart and the scan outputs' buffers kept: sign-off slack 42 of 42 and electrical 13 of 13 pass (top_timing_1); crossings and structure pass
+top_route_11,2026-12-20,36a74da,pie_top,6_final,0.006,0.000,0.007,,0,7776.2,,59592,as top_route_10 with apb_pready also waiting for the retimed APB reset (review C1); GDS
+signoff_top_2,2026-12-20,36a74da,pie_top,signoff,0.019,0.000,0.003,,0,7776.2,,59592,first whole sign-off run of the top (105 min): 24 checks pass; equiv and rtl fail on partition scan inputs; IR VDD 3.88% and VSS 5.03%; mutants 25 of 30; coverage stopped on a bench run being written
+top_route_12,2026-12-20,fb2e6c3,pie_top,6_final,0.014,0.000,0.007,,0,8060.2,,61608,M8 and M9 bundles of five straps and pad sources: IR VDD passes and VSS 2.23% at the west strip's channel mouths; equiv and structure pass with the partitions in RTL scan order
