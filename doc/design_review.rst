@@ -228,7 +228,8 @@ changed plan was reviewed against the requirements.
        the APB logic is still in reset, so a write there is dropped.
      - The setup-phase registers load in every setup phase, reset or not, and
        ``apb_pready`` also waits for the retimed reset.
-     - apb_reset (writes started over the first cycles after ``presetn`` rises)
+     - apb_reset (SCRATCH and KEY_DATA1 writes set up at each ``pclk`` edge from three
+       before ``presetn`` rises to five after, read back)
    * - C2
      - moderate
      - A packet cut by a core reset had no defined outcome: a source that resumed in mid
@@ -243,7 +244,8 @@ changed plan was reviewed against the requirements.
      - The interface gives each edge: ``tready`` low from the second edge after
        ``rst_n`` falls, the logic and output ``tvalid`` from the third, no beat moving
        before the fifth edge after it rises.
-     - core_reset
+     - core_reset (input ``tready`` and output ``tvalid`` of all sixteen streams at every
+       core reset)
    * - C4
      - minor
      - The hold time of ``tready`` after the last ``tvalid`` was stated three ways.
@@ -252,9 +254,9 @@ changed plan was reviewed against the requirements.
      - a monitor in every run, and gaps of 1 to 6 cycles in a directed case
    * - C5
      - minor
-     - The idle terms of a BIST start differed between the plan and the interface, and a
-       pipe disabled in mid packet refuses a start while STATUS shows it idle.
-     - The interface lists the terms once. STATUS shows ``busy`` only, so software
-       finishes every packet before BIST (not changed).
-     - bist (start refused with a packet taken in part)
+     - The idle terms of a BIST start differed between the plan and the interface.
+     - The interface lists the terms once. A pipe that holds part of a packet also shows
+       ``busy`` in STATUS, since the ingress counts a packet until it leaves.
+     - bist (start refused while a disabled pipe holds part of a packet and its source
+       pauses, accepted once the packet is finished)
 

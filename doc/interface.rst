@@ -340,8 +340,9 @@ BIST stops it and leaves the SRAMs partly written, so every key must then be wri
 A pipe is idle for a BIST start when, in the cycle before the start, its ``busy`` is low,
 it has no output beat waiting, its input slice is empty, its input ``tvalid`` was low in the
 three cycles before that, no beat went into it in the three cycles before that, it has no
-descriptor request outstanding, and it has not taken part of a packet. STATUS shows
-``busy`` only, so software finishes every packet before it starts BIST.
+descriptor request outstanding, and it has not taken part of a packet. A pipe that holds
+part of a packet shows ``busy`` in STATUS, so software finishes every packet before it
+starts BIST.
 
 KEY_DATA0 to KEY_DATA3 and SCRATCH are cleared by the APB reset. An access that an APB reset
 cuts short may still take effect in the core domain. Each reset must be held for at least

@@ -67,6 +67,9 @@ package pie_tb_pkg;
         bit             context_read       = 0;
         bit             write_back         = 0;
         bit             done               = 0;
+        int             gaps[$];
+        longint         presented[$];
+        longint         moved[$];
 
         function int beats();
             return (bytes.size() + 15) / 16;
@@ -78,6 +81,11 @@ package pie_tb_pkg;
 
         function int context_index();
             return tuser[47:40];
+        endfunction
+
+        // idle cycles the source leaves before a beat, the first beat excepted
+        function int gap_before(int beat);
+            return (beat > 0 && beat < gaps.size()) ? gaps[beat] : 0;
         endfunction
     endclass
 

@@ -228,6 +228,8 @@ module pie_top_tb;
     int              stall_left[8] = '{default: 0};
     int              ready_period[8] = '{default: 0};
     bit              ready_hold[8] = '{default: 0};
+    int              idle_left[8] = '{default: 0};
+    bit              pause_input[8] = '{default: 0};
 
     bit              held_valid[8] = '{default: 0};
     bit [127:0]      held_data[8] = '{default: 0};
@@ -240,6 +242,19 @@ module pie_top_tb;
     int              flush_countdown = 0;
     int              reset_quiet = 0;
     bit              reset_port_reported = 0;
+
+    // edges of clk since rst_n fell and since it rose, and how often the check met activity
+    bit              edge_window = 0;
+    bit              edge_window_test = 0;
+    int              fall_edges = 0;
+    int              rise_edges = 0;
+    bit [7:0]        presented_at_rise = '0;
+    int              edge_windows = 0;
+    int              ready_at_fall = 0;
+    int              valid_at_fall = 0;
+    int              held_at_rise = 0;
+
+    bit [3:0]        valid_history[8] = '{default: 0};
 
     // expected sram accesses
     longint          key_writes = 0;
@@ -450,7 +465,9 @@ module pie_top_tb;
                 if (packet.context_read)
                     context_reads[p]++;
             end
+            packet.moved.push_back(cycle);
             beat_index[p]++;
+            idle_left[p] = packet.gap_before(beat_index[p]);
             if (beat_index[p] == packet.beats()) begin
                 packet.last_accept_cycle = cycle;
                 packet.done              = 1;
@@ -469,6 +486,7 @@ module pie_top_tb;
             end
             current_input[p] = null;
             send_queue[p].delete();
+            idle_left[p] = 0;
         end
         if (!rst_n) begin
             in_tvalid[p] <= 0;
@@ -476,6 +494,17 @@ module pie_top_tb;
         end
         if (in_tvalid[p] && !moved)
             return;
+
+        // gaps that the packet asks for, and a source paused by the test
+        if (idle_left[p] > 0) begin
+            idle_left[p]--;
+            in_tvalid[p] <= 0;
+            return;
+        end
+        if (pause_input[p]) begin
+            in_tvalid[p] <= 0;
+            return;
+        end
 
         if (current_input[p] == null && send_queue[p].size() > 0 && send_queue[p][0].start_cycle <= cycle) begin
             current_input[p] = send_queue[p].pop_front();
@@ -504,6 +533,7 @@ module pie_top_tb;
         in_tlast[p]  <= first + count == packet.bytes.size();
         in_tuser[p]  <= beat_index[p] == 0 ? packet.tuser : noise;
         in_tvalid[p] <= 1;
+        packet.presented.push_back(cycle + 1);
     endtask
 
     task automatic drive_ready(int p);
@@ -550,6 +580,55 @@ module pie_top_tb;
         end
     endtask
 
+    // Counted from the edge after rst_n falls, input tready is low from the third sample and output
+    // tvalid from the fourth. Both stay low up to the fourth edge after it rises, and a beat held at
+    // that edge moves at the fifth, since the slice is empty. Test mode bypasses the synchronizers.
+    task automatic check_reset_edges();
+        if (!rst_n) begin
+            if (!edge_window || rise_edges > 0) begin
+                edge_window       = 1;
+                edge_window_test  = 0;
+                fall_edges        = 0;
+                rise_edges        = 0;
+                presented_at_rise = '0;
+                edge_windows++;
+            end
+            fall_edges++;
+        end else if (edge_window) begin
+            fall_edges++;
+            rise_edges++;
+        end
+        if (!edge_window)
+            return;
+        if (test_mode)
+            edge_window_test = 1;
+
+        if (powered && !edge_window_test) begin
+            for (int p = 0; p < 8; p++) begin
+                if (rise_edges <= 4 && fall_edges >= 3 && in_tready[p] !== 1'b0)
+                    fail($sformatf("%s: tready %b at edge %0d after rst_n fell (%0d after it rose)",
+                                   pipe_name(p), in_tready[p], fall_edges, rise_edges));
+                if (rise_edges <= 4 && fall_edges >= 4 && out_tvalid[p] !== 1'b0)
+                    fail($sformatf("%s: output tvalid %b at edge %0d after rst_n fell (%0d after it rose)",
+                                   pipe_name(p), out_tvalid[p], fall_edges, rise_edges));
+                if (fall_edges == 1 && in_tready[p] === 1'b1)
+                    ready_at_fall++;
+                if (fall_edges == 1 && out_tvalid[p] === 1'b1)
+                    valid_at_fall++;
+                if (rise_edges == 4 && in_tvalid[p])
+                    presented_at_rise[p] = 1;
+                if (rise_edges == 5 && presented_at_rise[p]) begin
+                    held_at_rise++;
+                    if (in_tready[p] !== 1'b1)
+                        fail($sformatf("%s: a beat waiting at the fourth edge after rst_n rose did not move at the fifth",
+                                       pipe_name(p)));
+                end
+            end
+        end
+        if (rise_edges >= 5)
+            edge_window = 0;
+    endtask
+
     always @(posedge clk) begin
         bit abort;
         abort = !rst_n && core_reset_cycles == 0;
@@ -576,6 +655,16 @@ module pie_top_tb;
                     reset_port_reported = 1;
                 end
             end
+        end
+
+        check_reset_edges();
+
+        // tready only within four cycles of tvalid
+        for (int p = 0; p < 8; p++) begin
+            if (powered && in_tready[p] !== 1'b0 && valid_history[p] == 4'b0000)
+                fail($sformatf("%s: tready %b with tvalid low in the four cycles before", pipe_name(p),
+                               in_tready[p]));
+            valid_history[p] = {valid_history[p][2:0], in_tvalid[p]};
         end
 
         // outputs are judged once the power-on reset has acted
@@ -629,13 +718,16 @@ module pie_top_tb;
     bit          result_error = 0;
     bit          result_aborted = 0;
     realtime     apb_setup_ns = 0;
+    realtime     apb_end_ns = 0;
+    bit          setup_in_reset = 0;
 
     always @(posedge pclk) begin
         // no pready while presetn is asserted
         if (!presetn && apb_pready !== 1'b0 && powered)
             fail("apb_pready given while presetn is asserted");
 
-        if (!presetn) begin
+        // with setup_in_reset the master goes on through an apb reset, as a master on another reset may
+        if (!presetn && !setup_in_reset) begin
             if (apb_phase != 0) begin
                 result_aborted = 1;
                 result_error   = 0;
@@ -669,6 +761,7 @@ module pie_top_tb;
                         result_error   = apb_pslverr;
                         result_aborted = 0;
                         apb_finished   = 1;
+                        apb_end_ns     = $realtime;
                         apb_phase      = 0;
                         apb_psel    <= 0;
                         apb_penable <= 0;
@@ -1437,7 +1530,58 @@ module pie_top_tb;
         wait_drained();
         for (int p = 0; p < 8; p++)
             gap_percent[p] = 0;
+
+        input_gaps();
         check_counters();
+    endtask
+
+    // Gaps of up to three cycles inside a packet cost nothing, and after four or more the beat
+    // moves one cycle after it is presented, like the first beat after a long idle time. Key 7
+    // has no pi on either side, so that no inserted pi stalls the input.
+    task automatic input_gaps();
+        int             lengths[5] = '{1, 2, 3, 4, 6};
+        input_packet    packets[8];
+        expected_packet expected;
+        int             shortest[int];
+        int             longest[int];
+        string          line = "";
+
+        wait_cycles(40);
+        for (int p = 0; p < 8; p++) begin
+            packets[p] = raw_packet(p, 7, 30, 1, 1, 16 * 24, rng);
+            for (int b = 0; b < 24; b++)
+                packets[p].gaps.push_back(b % 4 == 0 && b > 0 ? lengths[b / 4 - 1] : 0);
+            expected = send(packets[p]);
+        end
+        wait_drained();
+
+        for (int p = 0; p < 8; p++) begin
+            input_packet packet = packets[p];
+            if (packet.moved.size() != 24 || packet.presented.size() != 24) begin
+                fail($sformatf("bench: %s gap packet presented %0d and moved %0d of 24 beats", pipe_name(p),
+                               packet.presented.size(), packet.moved.size()));
+                continue;
+            end
+            for (int b = 0; b < 24; b++) begin
+                int gap            = b == 0 ? 40 : packet.gap_before(b);
+                int delay          = int'(packet.moved[b] - packet.presented[b]);
+                int expected_delay = gap >= 4 ? 1 : 0;
+                int idle           = b == 0 ? gap : int'(packet.presented[b] - packet.moved[b - 1]) - 1;
+                if (idle != gap)
+                    fail($sformatf("bench: %s beat %0d presented after a gap of %0d cycles, not %0d", pipe_name(p), b,
+                                   idle, gap));
+                if (delay != expected_delay)
+                    fail($sformatf("%s: beat %0d after a gap of %0d cycles moved %0d cycles after it was presented, expected %0d",
+                                   pipe_name(p), b, gap, delay, expected_delay));
+                if (!shortest.exists(gap) || delay < shortest[gap])
+                    shortest[gap] = delay;
+                if (!longest.exists(gap) || delay > longest[gap])
+                    longest[gap] = delay;
+            end
+        end
+        foreach (shortest[gap])
+            line = {line, $sformatf(" %0d:%0d-%0d", gap, shortest[gap], longest[gap])};
+        $display("input gap and the cycles its next beat waited, on eight streams:%s", line);
     endtask
 
     // rx and tx probe packets show which version of a key both copies hold
@@ -1674,6 +1818,12 @@ module pie_top_tb;
         end
         wait_drained();
         check_counters();
+
+        // the edge check must have met streams that were moving when a reset began or ended
+        $display("reset edges: %0d resets, input tready high at the first edge %0d times, output tvalid %0d times, a beat waiting at the rise %0d times",
+                 edge_windows, ready_at_fall, valid_at_fall, held_at_rise);
+        if (ready_at_fall == 0 || valid_at_fall == 0 || held_at_rise == 0)
+            fail("bench: the reset edge check never met an active stream");
     endtask
 
     task automatic test_apb_reset();
@@ -1752,6 +1902,57 @@ module pie_top_tb;
         presetn = 1;
         apb_check(CTRL, 32'h0000_00FF);
         apb_check(SCRATCH, 32'h0);
+
+        apb_reset_writes();
+    endtask
+
+    // rising edges of pclk numbered from the first after presetn rose, which is edge 1
+    function automatic int pclk_edge(realtime at, realtime rise_ns);
+        return int'((at - rise_ns - 5.0) / 10.0) + 1;
+    endfunction
+
+    // Writes to SCRATCH and KEY_DATA1 whose setup phase begins at edges -2 to 5, each read back.
+    // Edges -2 to 0 fall in the reset. The other register must read as reset.
+    task automatic apb_reset_writes();
+        bit [11:0] targets[2] = '{SCRATCH, KEY_DATA0 + 12'h4};
+        bit [31:0] value;
+        bit [31:0] data;
+        bit        error;
+        bit        aborted;
+        realtime   rise_ns;
+        string     line;
+
+        for (int t = 0; t < 2; t++) begin
+            line = "";
+            for (int start = -2; start <= 5; start++) begin
+                value = 32'hA500_0000 | 32'(t << 16) | 32'((start + 8) << 8) | 32'(rng.below(256));
+                setup_in_reset = 1;
+                @(negedge pclk);
+                presetn = 0;
+                fork
+                    begin
+                        repeat (6) @(negedge pclk);
+                        presetn = 1;
+                        rise_ns = $realtime;
+                    end
+                    begin
+                        repeat (start + 5) @(negedge pclk);
+                        apb_access(1, targets[t], value, 4'hF, data, error, aborted);
+                    end
+                join
+                setup_in_reset = 0;
+                if (pclk_edge(apb_setup_ns, rise_ns) != start)
+                    fail($sformatf("bench: apb write set up at edge %0d, not %0d", pclk_edge(apb_setup_ns, rise_ns),
+                                   start));
+                if (error || aborted)
+                    fail($sformatf("apb write to %h set up at edge %0d: pslverr %b, cut short %b", targets[t],
+                                   start, error, aborted));
+                line = {line, $sformatf(" %0d:%0d", start, pclk_edge(apb_end_ns, rise_ns))};
+                apb_check(targets[t], value);
+                apb_check(targets[1 - t], 32'h0);
+            end
+            $display("apb reset writes to %h, setup edge and the edge the access ended on:%s", targets[t], line);
+        end
     endtask
 
     task automatic bist_finish(bit expect_refused);
@@ -1904,6 +2105,27 @@ module pie_top_tb;
         if (status[2] !== 1'b1 || status[0] !== 1'b0)
             fail($sformatf("BIST start with beats in a pipe: BIST_STATUS %h", status));
         ready_hold[2] = 0;
+        wait_drained();
+        wait_cycles(50);
+
+        // a disabled pipe that has taken part of a packet while its source pauses
+        set_ctrl(32'h0000_0008);
+        @(negedge clk);
+        f = new_flow(3, 2, 7, 1, random_tag());
+        expected = send(f.take(480, rng));
+        while (current_input[3] == null || beat_index[3] < 12)
+            @(negedge clk);
+        pause_input[3] = 1;
+        set_ctrl(32'h0);
+        wait_cycles(40);
+        apb_read(STATUS, status);
+        $display("STATUS %h with a packet taken in part by the disabled u_rx3", status);
+        apb_write(BIST_CTRL, 32'h1);
+        apb_read(BIST_STATUS, status);
+        if (status[2] !== 1'b1 || status[0] !== 1'b0)
+            fail($sformatf("BIST start with a packet taken in part by a disabled pipe: BIST_STATUS %h", status));
+        pause_input[3] = 0;
+        wait_done(expected, 500);
         wait_drained();
         wait_cycles(50);
 
