@@ -33,3 +33,4 @@ top_route_10,2026-12-20,170639a+,pie_top,6_final,0.001,0.000,0.007,,0,7920.6,,59
 top_route_11,2026-12-20,36a74da,pie_top,6_final,0.006,0.000,0.007,,0,7776.2,,59592,as top_route_10 with apb_pready also waiting for the retimed APB reset (review C1); GDS
 signoff_top_2,2026-12-20,36a74da,pie_top,signoff,0.019,0.000,0.003,,0,7776.2,,59592,first whole sign-off run of the top (105 min): 24 checks pass; equiv and rtl fail on partition scan inputs; IR VDD 3.88% and VSS 5.03%; mutants 25 of 30; coverage stopped on a bench run being written
 top_route_12,2026-12-20,fb2e6c3,pie_top,6_final,0.014,0.000,0.007,,0,8060.2,,61608,M8 and M9 bundles of five straps and pad sources: IR VDD passes and VSS 2.23% at the west strip's channel mouths; equiv and structure pass with the partitions in RTL scan order
+top_route_13,2026-12-20,fb2e6c3+,pie_top,5_route,,,,,27,,,,partition grid halo taken off the outer edges to keep an M5 pair beside the receive column: detailed route left 27 violations after 17 rounds at the west channel mouths (x 4.3 um); reverted

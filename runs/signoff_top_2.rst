@@ -45,8 +45,11 @@ Causes and fixes
   its bumps, and each bump a 16 um pad fed along the middle strap. On that layout VDD
   passed and VSS read 2.23% at the west edge strip's channel mouths (x 7.1 um), where the
   partition grid's halo had cut the M5 pair beside the receive column, so the cells there
-  drew their ground current through about 4 um of M1 rail. The halo is now taken off the
-  partitions' outer edges.
+  drew their ground current through about 4 um of M1 rail. Taking the halo off the
+  partitions' outer edges (``top_route_13``) brought that M5 pair back, but the router then
+  left 27 violations after 17 rounds at the same channel mouths, where the streams turn into
+  the channels and the pair took their M5 tracks. The halo was put back, and VSS stays open
+  at 2.23%.
 - mutants: the survivor that counts against the bar removes the root gate's three cycles
   after a transfer. No run reaches a transfer with nothing else holding the gate open, and
   a case is being added to the bench.
