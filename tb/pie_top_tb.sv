@@ -2164,6 +2164,7 @@ module pie_top_tb;
         expected_packet first;
         expected_packet second;
         expected_packet held[8];
+        int             lone_pipes[2] = '{2, 5};
         bit [11:0] unmapped[$] = '{12'h008, 12'h00C, 12'h018, 12'h01C, 12'h034, 12'h03C, 12'h04C,
                                    12'h050, 12'h0FC, 12'h180, 12'h1FC, 12'h200, 12'h7F0, 12'hFFC,
                                    12'h002, 12'h006, 12'h013, 12'h021, 12'h02E};
@@ -2290,6 +2291,38 @@ module pie_top_tb;
             fail("a packet left a disabled pipe");
         set_ctrl(32'h0000_01FF);
         wait_drained();
+
+        // A lone beat waits in the slice of a disabled pipe while its input stays idle, so that
+        // once CTRL enables the pipe nothing but the handover itself keeps the root gate open.
+        // The enable acts somewhere inside the write access, so the output may leave before the
+        // write completes and is due at most 17 cycles after it, the time an idle pipe takes
+        // from its first input beat.
+        foreach (lone_pipes[i]) begin
+            int          p = lone_pipes[i];
+            input_packet packet;
+            longint      requested;
+            longint      enabled;
+            set_ctrl(32'h0000_00FF & ~(32'h1 << p));
+            packet = raw_packet(p, KEY_MAIN, 12, 1, 1, 16, rng);
+            expected = send(packet);
+            while (!packet.done)
+                @(negedge clk);
+            wait_cycles(12);
+            if (in_tvalid[p] || expected.first_out_cycle >= 0)
+                fail($sformatf("bench: %s lone beat not held with its input idle", pipe_name(p)));
+            requested = cycle;
+            set_ctrl(32'h0000_00FF);
+            enabled = cycle;
+            wait_done(expected, 200);
+            if (expected.done && expected.first_out_cycle - enabled > 17)
+                fail($sformatf("%s: lone beat left %0d cycles after the CTRL write completed, bound 17",
+                               pipe_name(p), expected.first_out_cycle - enabled));
+            if (expected.done)
+                $display("lone beat on %s: out %0d cycles after the CTRL write began, %0d after it completed",
+                         pipe_name(p), expected.first_out_cycle - requested, expected.first_out_cycle - enabled);
+        end
+        wait_drained(500);
+        set_ctrl(32'h0000_01FF);
 
         // clears, one refused for its strobes
         apb_write(ERR_COUNT + 12'h030, 32'h0);
