@@ -2,7 +2,7 @@
 # the checks that every landing must pass, as 'make ci' runs them
 set -u
 cd "$(dirname "$0")/.."
-export CI_THREADS="${CI_THREADS:-8}"
+export CI_THREADS="${CI_THREADS:-7}"
 
 passed=0
 failed=0
@@ -35,10 +35,20 @@ verdict() {
 
 mkdir -p build/ci
 
-step "pie_pipe function" verdict build/ci/pipe_function.log \
-    signoff run signoff/pie_pipe.toml --only lock,design,bench,mutants -j "$CI_THREADS" --out build/signoff/ci_pie_pipe
-step "pie_top function" verdict build/ci/top_function.log \
-    signoff run signoff/pie_top.toml --only lock,design,bench,mutants -j "$CI_THREADS" --out build/signoff/ci_pie_top
+# the function checks of both levels side by side, coverage included from RTL freeze on
+function_checks() {
+    local level="$1"
+    verdict "build/ci/${level}_function.log" signoff run "signoff/pie_${level}.toml" \
+        --only lock,design,bench,coverage,mutants -j "$CI_THREADS" --out "build/signoff/ci_pie_${level}" > /dev/null
+}
+function_checks pipe &
+pipe_job=$!
+function_checks top &
+top_job=$!
+step "pie_pipe function" wait "$pipe_job"
+cat build/ci/pipe_function.log
+step "pie_top function" wait "$top_job"
+cat build/ci/top_function.log
 step "pie_pipe placement" make ci-place-pipe
 step "pie_pipe equivalence" make eq-pipe
 step "pie_pipe early" verdict build/ci/pipe_early.log \
