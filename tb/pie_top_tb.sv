@@ -2164,7 +2164,7 @@ module pie_top_tb;
         expected_packet first;
         expected_packet second;
         expected_packet held[8];
-        int             lone_pipes[2] = '{2, 5};
+        int             lone_pipes[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
         bit [11:0] unmapped[$] = '{12'h008, 12'h00C, 12'h018, 12'h01C, 12'h034, 12'h03C, 12'h04C,
                                    12'h050, 12'h0FC, 12'h180, 12'h1FC, 12'h200, 12'h7F0, 12'hFFC,
                                    12'h002, 12'h006, 12'h013, 12'h021, 12'h02E};
