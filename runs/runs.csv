@@ -34,3 +34,6 @@ top_route_11,2026-12-20,36a74da,pie_top,6_final,0.006,0.000,0.007,,0,7776.2,,595
 signoff_top_2,2026-12-20,36a74da,pie_top,signoff,0.019,0.000,0.003,,0,7776.2,,59592,first whole sign-off run of the top (105 min): 24 checks pass; equiv and rtl fail on partition scan inputs; IR VDD 3.88% and VSS 5.03%; mutants 25 of 30; coverage stopped on a bench run being written
 top_route_12,2026-12-20,fb2e6c3,pie_top,6_final,0.014,0.000,0.007,,0,8060.2,,61608,M8 and M9 bundles of five straps and pad sources: IR VDD passes and VSS 2.23% at the west strip's channel mouths; equiv and structure pass with the partitions in RTL scan order
 top_route_13,2026-12-20,fb2e6c3+,pie_top,5_route,,,,,27,,,,partition grid halo taken off the outer edges to keep an M5 pair beside the receive column: detailed route left 27 violations after 17 rounds at the west channel mouths (x 4.3 um); reverted
+top_route_14,2026-12-20,95b85e1,pie_top,6_final,0.014,0.000,0.007,,0,8060.2,,61608,top_route_12's flow again after the halo trial; every figure equal; final top layout
+signoff_top_3,2026-12-20,95b85e1,pie_top,signoff,0.006,0.000,0.005,,0,8060.2,,61608,whole sign-off run of the final top with --record (72 min): 26 pass; ir VSS 2.23%, two output slews and mutants 25 of 30 fail, all in pending
+flat_timing_2,2026-12-20,95b85e1,chip,flat,0.014,0.000,0.007,,,,,,flat timing of pipe_route_5 and top_route_14 in four sessions: boundary +0.030 ns setup at slow and +0.018 ns hold at fast

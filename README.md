@@ -11,44 +11,60 @@ the descriptor fan-out, the port register slices, the error counters, BIST contr
 
 ![pie_top after placement](doc/images/pie_top_placed.png)
 
-The picture is the top after placement (run top_place_7): the receive partitions in the
+The picture is the top after placement (run top_route_14): the receive partitions in the
 west column, the transmit partitions mirrored in the east column, the two key-table SRAMs
 back to back in the spine, and the stream pins at the mouths of the channels.
 
-**Status: not signed off.** `pie_pipe` gives SIGNOFF PASS. `pie_top` has been routed to
-GDS with the routed partition views, 22 ps short of the period at the slow corner in the
-flow's own report, from RTL older than the last two fixes (the output `tlast` reset and
-misaligned APB writes); it must be laid out again and has not been run through the sign-off
-command whole. Every open item stands in `signoff/pending`.
+**Status: not signed off.** `pie_pipe` gives SIGNOFF PASS. `pie_top` is routed to GDS at
+full size with the routed partition views, and its whole sign-off run passes timing,
+equivalence with the RTL, crossings, gate-level simulation, coverage, LVS and DRC, but fails static IR drop on VSS (2.23%
+against the top's share of 1.9%), the slew limit on two output-port nets and the mutation
+score (25 of 30), as listed below and in `signoff/pending`. An ECO for the two slews has not
+been run.
+
+## RTL freeze
+
+The RTL is frozen at commit 541c92b. The partition outline is 69.12 x 138.24 um (1,280
+sites by 512 rows) and the die 209.088 x 603.072 um, fixed by the placed utilization of
+`pie_pipe`, 55.7% against the target of 56% (check-floorplan on pipe_route_5). Coverage
+runs in CI from this commit on, and later RTL changes need a reason from a report, a review
+or a failing test.
 
 ## Targets and results
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns and hold +0.012 ns, signed off; pie_top routed, sign-off timing checks: setup -0.022 ns at slow on input port paths, hold +0.005 ns at fast, electrical and clocks pass | signoff_pipe_1 (9272c7c); top_route_8 (4102344) |
-| pie_pipe sign-off | SIGNOFF PASS | PASS, 27 checks | signoff_pipe_1 (9272c7c) |
-| pie_top sign-off | SIGNOFF PASS | not run whole; slack, electrical and clocks run: slack fails | top_route_8 (4102344) |
-| partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed | pipe_place_2, pipe_route_4 (a0aabe4) |
-| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels on top_place_7 (0943fb5) |
-| SLVT share of cells | at most 32% | 2.5% (pie_pipe 1.6% routed, pie_top 6.5% placed) | check-cells (0943fb5) |
-| idle standard-cell power | at most 15% of full load | 5.8% (estimate: placed top without clock tree, no extracted wires) | check-power (0943fb5) |
-| two-pipe standard-cell power | at most 35% of full load | 29.1% (same estimate) | check-power (0943fb5) |
-| flops behind a clock gate | at least 90% | 91.5% over the chip (pie_pipe 99.9%, pie_top alone 48.0%) | check-cells (0943fb5) |
-| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all twelve bench runs | bench, every run (92540e4) |
-| static IR drop | at most 3% per rail at 1.25 x full-load power | pie_pipe 0.17% at full load (0.22% at 1.25 x); pie_top not measured | signoff_pipe_1 (9272c7c) |
-| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run (92540e4) |
-| guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | signoff_pipe_1 (9272c7c) |
-| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502) | bench full_load run (92540e4) |
-| cells | about 217,000 with 18 SRAMs | 8 x 25,360 routed pie_pipe + 60,037 routed pie_top = 262,917 | signoff_pipe_1, top_route_7 |
-| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20, pie_top 26/30 and 20/20 | sign-off mutants (92540e4) |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns, hold +0.012 ns; pie_top setup +0.006 ns and hold +0.005 ns, every mode and corner (42 of 42) | signoff_pipe_1 (2172bd0); signoff_top_3 (95b85e1) |
+| flat timing across both levels | every mode and corner | func slow setup +0.014 ns, fast hold +0.007 ns; across the partition boundary +0.030 and +0.018 ns | flat_timing_2 on top_route_14 (95b85e1) |
+| pie_pipe sign-off | SIGNOFF PASS | PASS, 28 checks | signoff_pipe_1 (2172bd0) |
+| pie_top sign-off | SIGNOFF PASS | FAIL: 26 checks pass; ir (VSS), electrical (two slews) and mutants fail, all listed in `signoff/pending` | signoff_top_3 (95b85e1) |
+| full-load power | measured by sign-off | 222.0 mW at the typical corner, each partition with its own run (estimate: SRAMs at the figures of the specification) | signoff_top_3 (95b85e1) |
+| partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed | pipe_route_5 (2172bd0) |
+| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels on top_route_14 (95b85e1) |
+| SLVT share of cells | at most 32% | 2.44% (pie_pipe 1.6%, pie_top 5.3%) | check-cells on the final netlists (95b85e1) |
+| idle standard-cell power | at most 15% of full load | not measured on the final layouts (check-power was still running when this table was written); 5.8% on the placed top of an earlier RTL, without clock tree or extracted wires (estimate) | check-power (0943fb5) |
+| two-pipe standard-cell power | at most 35% of full load | not measured on the final layouts; 29.1% in the same earlier estimate | check-power (0943fb5) |
+| flops behind a clock gate | at least 90% | 91.9% over the chip (pie_pipe 99.9%, pie_top alone 50.8%) | check-cells (95b85e1) |
+| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram (95b85e1) |
+| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17% VDD and 0.16% VSS; pie_top VDD 1.64%, VSS 2.23% (over its 1.9% share); both levels summed at 1.25 x: VDD 2.26%, VSS 2.98% | signoff_pipe_1; signoff_top_3; check-ir (fails on the share) |
+| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run (95b85e1) |
+| guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | signoff_pipe_1 (2172bd0) |
+| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502.27) | bench full_load run (95b85e1) |
+| cells | about 217,000 with 18 SRAMs | 8 x 25,360 routed pie_pipe + 61,608 routed pie_top = 264,488 | pipe_route_5, top_route_14 |
+| coverage | sign-off coverage check | pass at both levels | signoff_pipe_1, signoff_top_3 |
+| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20; pie_top 25/30 (83.3%, listed in pending: one survivor cannot be seen at any port, two change power only) and 19/20 | CI function checks (95b85e1) |
+| scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,609 flops with the partitions | check-scan-pipe, check-scan-top (95b85e1) |
+| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels: pie_pipe 5,123 cycles to done, pie_top 61,032 cycles with every word of all 18 SRAMs zero after each BIST; a stuck SRAM data bit fails both | check-bist-pipe, check-bist-top (95b85e1) |
+| four-state reset check | no control output unknown after reset | every control output known in 2,000 cycles after reset, on the RTL and on the final netlists | check-xcheck, check-xcheck-netlist (95b85e1) |
 
-The cell count is 21% over the plan's estimate: the partition holds 6,271 flip-flops
+The cell count is 22% over the plan's estimate: the partition holds 5,914 flip-flops
 against the plan's 4,650, and the top's routed count includes about 10,000 hold cells and
-the buffers of its long stream wires. The top alone has 48% of its flip-flops behind a
-clock gate; the input slices' data registers and the error counters have none.
+the buffers of its long stream wires. The top alone has 51% of its flip-flops behind a
+clock gate, since the output slices' data registers and the error counters have none.
 
 Figures on paths, power or IR drop that touch the SRAMs rest on the fakeram views, which
-have typical timing only, and are estimates.
+have typical timing only, and are estimates. The IR drop is measured at full-load power
+with the bumps fed as 16 um pads.
 
 ## Layout of the repository
 
@@ -73,12 +89,21 @@ Yosys, Verilator and KLayout.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command's lock, design, bench and
-mutant checks at both levels, takes the partition through global placement with checks
-for unconstrained endpoints, constraints that match nothing, illegal macros and
-unconnected supplies, proves that netlist equal to the RTL, runs the early sign-off on
-both levels and holds the placed partition to the floorplan and scan targets.
+The test command is `make ci`. It runs the sign-off command's lock, design, bench,
+coverage and mutant checks at both levels, takes the partition through global placement
+with checks for unconstrained endpoints, constraints that match nothing, illegal macros and
+unconnected supplies, proves that netlist equal to the RTL, runs the early sign-off on both
+levels and holds the placed partition to the floorplan and scan targets. A trial on a clean
+checkout took about 25 minutes at 4 threads a level.
 
-Other targets: `make synth-pipe`, `make synth-top`, `make place-pipe`, `make route-pipe`,
-`make gds-pipe`, `make views`, `make place-top`, `make sim`, `make eq-pipe`,
-`make pictures`. `build/` may be a link to a folder elsewhere.
+`make signoff` builds both levels from the checkout to GDS, writes the hand-off views
+(`make handoff`: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC of each level),
+runs the sign-off command on each level and then the project's own checks (`make checks`):
+scan flush, four-state reset check, BIST and flat timing on the final netlists, SLVT share
+and gated flops, channels, SRAM enables, workload power and the IR budget. `make
+checks-bad` shows each of those checks failing on a bad input. Other targets:
+`make synth-pipe`, `make synth-top`, `make place-pipe`, `make route-pipe`, `make gds-pipe`,
+`make views`, `make place-top`, `make gds-top`, `make top-views`, `make sim`,
+`make eq-pipe`, `make pictures`. `build/` may be a link to a folder elsewhere. The layouts
+in the table were built at 8 threads (`NUM_CORES=8`), and a run repeats exactly at the same
+count.
