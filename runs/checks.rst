@@ -278,3 +278,22 @@ checked here, and the SRAM model has no faults of its own, so the run covers the
 logic and its wiring to the macro pins but not the march's fault coverage. No testbench
 run resets the core during BIST. The same checks passed earlier on the top's placed
 netlist, before its clock tree.
+
+Workload power on the final layouts
+-----------------------------------
+
+``make check-power`` on the final netlists of ``pipe_route_5`` and ``top_route_14`` with
+their extracted wires (every pin annotated), typical corner, activity from the bench's
+three workloads on the netlists:
+
+============= ============ ========== =========== ========== ==============
+workload      window       one pipe   top         SRAMs      chip, cells
+============= ============ ========== =========== ========== ==============
+full_load     4,000 ns     11.9 mW    33.7 mW     9.0 mW     128.0 mW
+partial_load  3,000 ns     11.9 mW    16.5 mW     8.0 mW     40.5 mW
+idle          3,000 ns     0.07 mW    11.0 mW     7.7 mW     11.6 mW
+============= ============ ========== =========== ========== ==============
+
+Idle is 9.07% of full load and two pipes 31.67%, against 15% and 35%. The SRAM column
+rests on the fakeram views and is an estimate; it is not counted in the shares.
+

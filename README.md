@@ -42,8 +42,8 @@ or a failing test.
 | partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed | pipe_route_5 (2172bd0) |
 | channels between partitions | at most 10 um | 8.64 um, no cells | check-channels on top_route_14 (95b85e1) |
 | SLVT share of cells | at most 32% | 2.44% (pie_pipe 1.6%, pie_top 5.3%) | check-cells on the final netlists (95b85e1) |
-| idle standard-cell power | at most 15% of full load | not measured on the final layouts (check-power was still running when this table was written); 5.8% on the placed top of an earlier RTL, without clock tree or extracted wires (estimate) | check-power (0943fb5) |
-| two-pipe standard-cell power | at most 35% of full load | not measured on the final layouts; 29.1% in the same earlier estimate | check-power (0943fb5) |
+| idle standard-cell power | at most 15% of full load | 9.07% (11.6 of 128.0 mW of standard cells, typical corner) | check-power on the final netlists with extracted wires (be8111c) |
+| two-pipe standard-cell power | at most 35% of full load | 31.67% (40.5 of 128.0 mW) | check-power (be8111c) |
 | flops behind a clock gate | at least 90% | 91.9% over the chip (pie_pipe 99.9%, pie_top alone 50.8%) | check-cells (95b85e1) |
 | SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram (95b85e1) |
 | static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17% VDD and 0.16% VSS; pie_top VDD 1.64%, VSS 2.23% (over its 1.9% share); both levels summed at 1.25 x: VDD 2.26%, VSS 2.98% | signoff_pipe_1; signoff_top_3; check-ir (fails on the share) |
