@@ -28,3 +28,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# outline fixed at RTL freeze: 69.12 x 138.24 um, placed at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9556

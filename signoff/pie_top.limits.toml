@@ -65,3 +65,8 @@ min = 490
 [[goal]]
 figure = "bench_descriptor_cycles"
 max = 8
+
+# outline fixed at RTL freeze: 209.088 x 603.072 um, partitions placed at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 126100
