@@ -335,7 +335,11 @@ core reset alone                             every pipe is flushed, context vali
 
 BIST writes patterns into every word of every SRAM and leaves every word zero, so every key
 entry is invalid after it and must be written before pipes are enabled. A core reset during
-BIST stops it and leaves the SRAMs partly written, so every key must then be written again.
+BIST stops it. The march engines and the BIST status return to idle (BIST_STATUS reads 0 and
+BIST_FAIL reads 0), and the SRAMs are left partly written, so every key must then be written
+again. A start after the reset runs the whole test again, reports its own result, and leaves
+every word zero. An APB reset alone does not stop a running BIST, which runs to its end, and
+its status can be read once the APB side has left reset.
 
 A pipe is idle for a BIST start when, in the cycle before the start, its ``busy`` is low,
 it has no output beat waiting, its input slice is empty, its input ``tvalid`` was low in the

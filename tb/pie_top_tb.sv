@@ -203,6 +203,10 @@ module pie_top_tb;
         .trn_tx3_tready (out_tready[7])
     );
 
+    // word counters in every SRAM model, for the checks after BIST
+    bind fakeram_256x64 pie_sram_words #(.WIDTH(64)) u_words (.words(mem));
+    bind fakeram_256x128 pie_sram_words #(.WIDTH(128)) u_words (.words(mem));
+
     // bench state
 
     random           rng;
@@ -260,6 +264,7 @@ module pie_top_tb;
     longint          key_writes = 0;
     longint          key_reads[2] = '{default: 0};
     longint          bist_runs = 0;
+    longint          bist_stopped[18] = '{default: 0};
     longint          context_reads[8] = '{default: 0};
     longint          context_writes[8] = '{default: 0};
     longint unsigned enable_base[string];
@@ -971,13 +976,33 @@ module pie_top_tb;
                 expected = context_reads[s / 2] + context_writes[s / 2];
             else
                 expected = key_writes + key_reads[s - 16];
-            expected += bist_runs * BIST_ACCESSES;
+            expected += bist_runs * BIST_ACCESSES + bist_stopped[s];
             enables = pie_sram_stats_pkg::enable_cycles[sram_path[s]] - enable_base[sram_path[s]];
             $display("SRAM %s enable cycles %0d access cycles %0d", sram_name(s), enables, expected);
             if (enables != expected)
                 fail($sformatf("%s: %0d enable cycles against %0d accesses", sram_name(s), enables, expected));
         end
     endfunction
+
+    function automatic longint sram_enables(int s);
+        if (sram_path[s] == "")
+            return 0;
+        return longint'(pie_sram_stats_pkg::enable_cycles[sram_path[s]]);
+    endfunction
+
+    // words that are not zero in each SRAM model, from the counter bound into it
+    task automatic count_sram_words(output int unsigned nonzero[18]);
+        pie_tb_pkg::sram_scan++;
+        @(negedge clk);
+        for (int s = 0; s < 18; s++) begin
+            string path = {sram_path[s], ".u_words"};
+            nonzero[s] = 0;
+            if (!pie_tb_pkg::sram_nonzero.exists(path))
+                fail($sformatf("bench: no word counter in %s", sram_name(s)));
+            else
+                nonzero[s] = pie_tb_pkg::sram_nonzero[path];
+        end
+    endtask
 
     // error counters against the model
 
@@ -2062,6 +2087,104 @@ module pie_top_tb;
         bist_finish(1);
     endtask
 
+    // Core resets during BIST, one in the checkerboard background and one in the last element
+    // of the solid background. One access is made a cycle, so the accesses that an SRAM made
+    // before the two resets differ by the distance between the resets.
+    task automatic bist_core_resets();
+        int          offsets[2] = '{1500, BIST_ACCESSES - 64};
+        longint      made[2][18];
+        longint      at_start[18];
+        int unsigned nonzero[18];
+        realtime     start_ns;
+        realtime     delay;
+
+        for (int r = 0; r < 2; r++) begin
+            for (int s = 0; s < 18; s++)
+                at_start[s] = sram_enables(s);
+            bist_start(start_ns);
+            delay = start_ns + real'(offsets[r]) * period_ns - $realtime;
+            if (delay < 0.0)
+                fail("bench: core reset after BIST start is too late");
+            else
+                #(delay);
+            pulse_core_reset(6);
+            wait_cycles(30);
+            apb_check(BIST_STATUS, 32'h0);
+            apb_check(BIST_FAIL, 32'h0);
+            apb_check(STATUS, 32'h0);
+            apb_check(CTRL, 32'h0);
+
+            // nothing more happens up to past the end that the run would have had
+            while ($realtime < start_ns + real'(BIST_ACCESSES + 100) * period_ns)
+                @(negedge clk);
+            apb_check(BIST_STATUS, 32'h0);
+            for (int s = 0; s < 18; s++) begin
+                made[r][s] = sram_enables(s) - at_start[s];
+                bist_stopped[s] += made[r][s];
+            end
+            for (int k = 0; k < 256; k++)
+                key_known[k] = 0;
+            if (r == 0) begin
+                count_sram_words(nonzero);
+                for (int s = 0; s < 18; s++)
+                    if (nonzero[s] == 0)
+                        fail($sformatf("%s: every word zero after a core reset in the checkerboard background",
+                                       sram_name(s)));
+            end
+        end
+
+        $display("BIST stopped by core resets %0d and %0d cycles after its start: %0d and %0d accesses of u_rx0.u_context.u_ram_lo, %0d and %0d of u_key_table.u_copy_rx",
+                 offsets[0], offsets[1], made[0][0], made[1][0], made[0][16], made[1][16]);
+        for (int s = 0; s < 18; s++) begin
+            int first = s < 16 ? 0 : 16;
+            if (made[0][s] != made[0][first] || made[1][s] != made[1][first])
+                fail($sformatf("%s: %0d and %0d accesses before the resets, %s made %0d and %0d", sram_name(s),
+                               made[0][s], made[1][s], sram_name(first), made[0][first], made[1][first]));
+            if (made[1][s] - made[0][s] != offsets[1] - offsets[0])
+                fail($sformatf("%s: %0d more accesses before the later reset, expected %0d", sram_name(s),
+                               made[1][s] - made[0][s], offsets[1] - offsets[0]));
+            if (made[0][s] <= 256 || made[0][s] >= BIST_ACCESSES / 2)
+                fail($sformatf("%s: %0d accesses before the reset, outside the checkerboard background after its first element",
+                               sram_name(s), made[0][s]));
+            if (made[1][s] <= BIST_ACCESSES - 256 || made[1][s] >= BIST_ACCESSES)
+                fail($sformatf("%s: %0d accesses before the reset, outside the last element", sram_name(s),
+                               made[1][s]));
+        end
+
+        // a start after the resets runs the whole test and leaves every word zero
+        bist_start(start_ns);
+        bist_finish(0);
+        count_sram_words(nonzero);
+        for (int s = 0; s < 18; s++)
+            if (nonzero[s] != 0)
+                fail($sformatf("%s: %0d words not zero after BIST", sram_name(s), nonzero[s]));
+    endtask
+
+    // an apb reset alone leaves BIST running to its end
+    task automatic bist_apb_reset();
+        realtime     start_ns;
+        bit [31:0]   status;
+        int unsigned nonzero[18];
+
+        apb_write(SCRATCH, 32'h2468_ACE0);
+        bist_start(start_ns);
+        wait_cycles(1000);
+        @(negedge pclk);
+        presetn = 0;
+        repeat (5) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1;
+        apb_read(BIST_STATUS, status);
+        if (status[3:0] !== 4'b0001)
+            fail($sformatf("BIST_STATUS %h after an apb reset during BIST", status));
+        apb_check(SCRATCH, 32'h0);
+        bist_finish(0);
+        count_sram_words(nonzero);
+        for (int s = 0; s < 18; s++)
+            if (nonzero[s] != 0)
+                fail($sformatf("%s: %0d words not zero after BIST", sram_name(s), nonzero[s]));
+    endtask
+
     task automatic test_bist();
         flow            f;
         flow            open_flows[8];
@@ -2133,6 +2256,8 @@ module pie_top_tb;
         apb_write(BIST_CTRL, 32'h1);
         bist_wait();
         bist_end_starts();
+        bist_core_resets();
+        bist_apb_reset();
 
         // every key reads as invalid afterwards, and every context too
         set_ctrl(32'h0000_00FF);
@@ -2508,6 +2633,26 @@ module pie_top_tb;
         fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
         $display("BENCH FAIL");
         $finish;
+    end
+
+endmodule
+
+module pie_sram_words #(
+    parameter int WIDTH = 64
+) (
+    input logic [WIDTH-1:0] words [0:255]
+);
+
+    string path;
+
+    initial path = $sformatf("%m");
+
+    always @(pie_tb_pkg::sram_scan) begin
+        automatic int unsigned count = 0;
+        for (int w = 0; w < 256; w++)
+            if (words[w] !== '0)
+                count++;
+        pie_tb_pkg::sram_nonzero[path] = count;
     end
 
 endmodule
