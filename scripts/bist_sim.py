@@ -18,8 +18,24 @@ BENCH = {"pie_pipe": "pie_pipe_bist_tb", "pie_top": "pie_top_bist_tb"}
 IDENTIFIER = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 
 
+PIPES = ["u_rx0", "u_rx1", "u_rx2", "u_rx3", "u_tx0", "u_tx1", "u_tx2", "u_tx3"]
+CONTEXT_SRAMS = ["u_context.u_ram_lo", "u_context.u_ram_hi"]
+KEY_SRAMS = ["u_key_table.u_copy_rx", "u_key_table.u_copy_tx"]
+
+
 class BistError(Exception):
     pass
+
+
+def failing_srams(level, text):
+    # names of the SRAMs behind each distinct fail word that the bench printed
+    if level == "pie_pipe":
+        names = CONTEXT_SRAMS
+        words = {int(bits, 2) for bits in re.findall(r"bist_fail ([01]{2})\b", text)}
+    else:
+        names = ["%s/%s" % (pipe, sram) for pipe in PIPES for sram in CONTEXT_SRAMS] + KEY_SRAMS
+        words = {int(word, 16) for word in re.findall(r"BIST_FAIL ([0-9a-fA-F]{8})\b", text)}
+    return {word: [name for bit, name in enumerate(names) if word >> bit & 1] for word in sorted(words) if word}
 
 
 def reference(name):
@@ -141,6 +157,8 @@ def main():
         text = handle.read()
     for line in re.findall(r"^(?:BIST |BENCH |ERROR |test bist:|SRAM ).*$", text, re.M):
         print(line)
+    for word, names in failing_srams(args.level, text).items():
+        print("bist_sim: fail word %x: %s" % (word, ", ".join(names)))
     verdict = re.findall(r"^BIST CHECK (PASS|FAIL)", text, re.M)
     passed = status == 0 and verdict == ["PASS"] and "BIST FAIL" not in text
     if args.level == "pie_top":

@@ -32,13 +32,13 @@ endef
 
 .PHONY: checks checks-bad check-scan-pipe check-scan-top check-scan-bad check-xcheck check-xcheck-netlist \
     check-xcheck-bad check-bist-pipe check-bist-top check-bist-bad check-cells check-cells-bad check-channels \
-    check-channels-bad check-sram check-sram-bad check-power check-power-bad check-ir check-ir-bad flat-timing \
-    flat-timing-bad
+    check-channels-bad check-sram check-sram-bad check-power check-power-bad check-ir check-ir-bad check-ir-map \
+    check-ir-map-bad flat-timing flat-timing-bad
 
 checks: check-scan-pipe check-scan-top check-xcheck check-xcheck-netlist check-bist-pipe check-bist-top check-cells \
-    check-channels check-sram check-power check-ir flat-timing
+    check-channels check-sram check-power check-ir check-ir-map flat-timing
 checks-bad: check-scan-bad check-xcheck-bad check-bist-bad check-cells-bad check-channels-bad check-sram-bad \
-    check-power-bad check-ir-bad flat-timing-bad
+    check-power-bad check-ir-bad check-ir-map-bad flat-timing-bad
 
 # scan shift through every chain
 check-scan-pipe: $(CHECK_MODELS)
@@ -57,7 +57,7 @@ check-scan-bad: $(CHECK_MODELS)
 	$(call bad_case,scan,python3 $(CHECK_SCRIPTS)/scan_flush.py pie_pipe $(CHECK_DIR)/bad/scan/pie_pipe.v \
 	    --models $(CHECK_MODELS) --work $(CHECK_DIR)/bad/scan --simulate '$(CHECK_SIMULATE)',[1-9][0-9]* wrong)
 
-# control outputs known after reset, four states
+# control outputs known after each reset alone and mid-traffic, four states
 check-xcheck:
 	$(call check_log,xcheck_rtl,python3 $(CHECK_SCRIPTS)/xcheck.py --work $(CHECK_DIR)/xcheck_rtl \
 	    --simulate '$(CHECK_SIMULATE)')
@@ -89,6 +89,8 @@ check-bist-top: $(CHECK_MODELS)
 	    --block $(CHECK_PIPE_NETLIST) --models $(CHECK_MODELS) --work $(CHECK_DIR)/bist_top --build '$(CHECK_VERILATE)')
 
 # one data input of a context SRAM stuck at one, alone and under the top
+# address bit 7 of the other context SRAM, and of the transmit key copy at the top, tied low,
+# so that the upper half of each is never written
 check-bist-bad: $(CHECK_MODELS)
 	mkdir -p $(CHECK_DIR)/bad/bist
 	sed -f tests/cases/pie_pipe_sram_bit_stuck.sed $(CHECK_PIPE_NETLIST) > $(CHECK_DIR)/bad/bist/pie_pipe.v
@@ -96,10 +98,19 @@ check-bist-bad: $(CHECK_MODELS)
 	$(call bad_case,bist_pipe,python3 $(CHECK_SCRIPTS)/bist_sim.py pie_pipe $(CHECK_DIR)/bad/bist/pie_pipe.v \
 	    --models $(CHECK_MODELS) --work $(CHECK_DIR)/bad/bist/pipe --build '$(CHECK_VERILATE)',bist_fail 01)
 	grep -q 'u_ram_lo.u_ram holds 256 nonzero words' $(CHECK_DIR)/bad/bist_pipe.log
-	$(call bad_case,bist_top,python3 $(CHECK_SCRIPTS)/bist_sim.py pie_top $(CHECK_TOP_NETLIST) \
+	sed -f tests/cases/pie_pipe_sram_address_stuck.sed $(CHECK_PIPE_NETLIST) > $(CHECK_DIR)/bad/bist/pie_pipe_address.v
+	! cmp -s $(CHECK_PIPE_NETLIST) $(CHECK_DIR)/bad/bist/pie_pipe_address.v
+	$(call bad_case,bist_pipe_address,python3 $(CHECK_SCRIPTS)/bist_sim.py pie_pipe \
+	    $(CHECK_DIR)/bad/bist/pie_pipe_address.v --models $(CHECK_MODELS) --work $(CHECK_DIR)/bad/bist/pipe_address \
+	    --build '$(CHECK_VERILATE)',bist_fail 10)
+	grep -q 'u_ram_hi.u_ram holds [1-9][0-9]* nonzero words' $(CHECK_DIR)/bad/bist_pipe_address.log
+	sed -f tests/cases/pie_top_key_address_stuck.sed $(CHECK_TOP_NETLIST) > $(CHECK_DIR)/bad/bist/pie_top.v
+	! cmp -s $(CHECK_TOP_NETLIST) $(CHECK_DIR)/bad/bist/pie_top.v
+	$(call bad_case,bist_top,python3 $(CHECK_SCRIPTS)/bist_sim.py pie_top $(CHECK_DIR)/bad/bist/pie_top.v \
 	    --block $(CHECK_DIR)/bad/bist/pie_pipe.v --models $(CHECK_MODELS) --work $(CHECK_DIR)/bad/bist/top \
 	    --build '$(CHECK_VERILATE)',BIST_STATUS [0-9a-f]+ without the pass bit)
-	grep -q 'BIST_FAIL 00005555' $(CHECK_DIR)/bad/bist_top.log
+	grep -q 'BIST_FAIL 00025555' $(CHECK_DIR)/bad/bist_top.log
+	grep -q 'u_key_table.u_copy_tx.u_ram holds [1-9][0-9]* nonzero words' $(CHECK_DIR)/bad/bist_top.log
 
 # SLVT share and flops behind a clock gate, for the chip
 check-cells:
@@ -130,7 +141,7 @@ check-sram-bad:
 	$(call bad_case,sram,python3 $(CHECK_SCRIPTS)/sram_enables.py --log idle=tests/cases/sram_enables_idle_bad.log \
 	    --workloads idle,enabled 2 cycles for 0 accesses)
 
-# standard-cell power of the workloads, from the activity of each layout's own netlist
+# power of the workloads by level, from the activity of each layout's own netlist, SRAMs apart
 check-power: $(CHECK_MODELS)
 	$(call check_log,power,python3 $(CHECK_SCRIPTS)/power.py --pipe-netlist $(basename $(CHECK_PIPE_DEF)).v \
 	    --pipe-db $(CHECK_PIPE_DEF) $(if $(CHECK_PIPE_SPEF),--pipe-spef $(CHECK_PIPE_SPEF)) \
@@ -152,6 +163,22 @@ check-ir-bad:
 	$(call bad_case,ir,python3 $(CHECK_SCRIPTS)/ir_budget.py --partition-report tests/cases/ir_pie_pipe_report.json \
 	    --top-report tests/cases/ir_pie_top_report.json --partition-limits signoff/pie_pipe.limits.toml \
 	    --top-limits signoff/pie_top.limits.toml,VDD: .* over 3%)
+
+# maps of the static IR drop of both levels, from the sign-off voltages, into the documents
+CHECK_IR_IMAGES ?= doc/images
+CHECK_PIPE_IR ?= $(BUILD)/signoff/pie_pipe/ir
+CHECK_TOP_IR ?= $(BUILD)/signoff/pie_top/ir
+
+check-ir-map:
+	$(call check_log,ir_map_pipe,python3 $(CHECK_SCRIPTS)/ir_map.py pie_pipe --vdd $(CHECK_PIPE_IR)/VDD.voltage.csv \
+	    --vss $(CHECK_PIPE_IR)/VSS.voltage.csv --def $(CHECK_PIPE_DEF) --out $(CHECK_IR_IMAGES))
+	$(call check_log,ir_map_top,python3 $(CHECK_SCRIPTS)/ir_map.py pie_top --vdd $(CHECK_TOP_IR)/VDD.voltage.csv \
+	    --vss $(CHECK_TOP_IR)/VSS.voltage.csv --def $(CHECK_TOP_DEF) --out $(CHECK_IR_IMAGES))
+
+# a voltage file without its Layer column
+check-ir-map-bad:
+	$(call bad_case,ir_map,python3 $(CHECK_SCRIPTS)/ir_map.py pie_pipe --vdd tests/cases/ir_voltage_missing_column.csv \
+	    --vss tests/cases/ir_voltage_missing_column.csv --out $(CHECK_DIR)/bad/ir_map,VDD: .* has the columns)
 
 # flat timing of both final netlists, every partition copy with its own parasitics
 FLAT_DIR := $(CHECK_DIR)/flat_timing

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import collections
 import glob
 import json
 import os
@@ -25,6 +26,22 @@ SRAM_MODELS = ["tb/models/pie_sram_stats_pkg.sv", "tb/models/fakeram_256x64.sv",
 
 class PowerError(Exception):
     pass
+
+
+# cells: standard cells. macros: the whole macro group. srams: internal and leakage power of the
+# macro group, which only the SRAMs carry. macro_nets: switching of the nets that macro pins drive.
+Figure = collections.namedtuple("Figure", "cells macros annotated srams macro_nets total")
+
+
+def check_partition_view(path):
+    # At the top the partitions fall in the macro group too, so their view must carry no power
+    # of its own, or the group's internal and leakage power would no longer be the SRAMs' alone.
+    with open(path) as handle:
+        text = handle.read()
+    found = re.findall(r"\b(internal_power|leakage_power|cell_leakage_power)\b", text)
+    if found:
+        raise PowerError("%s carries %s, so the SRAMs of the top cannot be told from the partitions"
+                         % (path, ", ".join(sorted(set(found)))))
 
 
 def typical_liberty():
@@ -130,7 +147,7 @@ def record(binary, workload, work, timeout):
     window = os.path.join(work, workload + "_window.saif")
     with open(window, "w") as handle:
         handle.write(text)
-    return window, (end - begin) / 1000.0
+    return window, begin / 1000.0, end / 1000.0
 
 
 def analyse(args, work, level, saif, scopes, liberty):
@@ -159,8 +176,14 @@ def analyse(args, work, level, saif, scopes, liberty):
         missing = [group for group in STANDARD_CELL_GROUPS + ["Macro", "Total"] if group not in report]
         if missing:
             raise PowerError("%s %s: the report lacks %s" % (level, label, ", ".join(missing)))
-        cells = sum(float(report[group]["total"]) for group in STANDARD_CELL_GROUPS)
-        figures[label] = (cells * 1e3, float(report["Macro"]["total"]) * 1e3, annotated_percent(annotation, level, label))
+        try:
+            cells = sum(float(report[group]["total"]) for group in STANDARD_CELL_GROUPS)
+            macro = {part: float(report["Macro"][part]) for part in ("internal", "switching", "leakage", "total")}
+            total = float(report["Total"]["total"])
+        except (KeyError, TypeError, ValueError) as error:
+            raise PowerError("%s %s: unreadable power report (%s)" % (level, label, error))
+        figures[label] = Figure(cells * 1e3, macro["total"] * 1e3, annotated_percent(annotation, level, label),
+                                (macro["internal"] + macro["leakage"]) * 1e3, macro["switching"] * 1e3, total * 1e3)
     return figures
 
 
@@ -246,13 +269,14 @@ def main():
                 raise PowerError("cannot read %s" % (path or "an input: give every netlist, database and view"))
         if not args.session:
             raise PowerError("no power analysis command")
+        check_partition_view(args.partition_lib)
         liberty = typical_liberty()
         binary = build_bench(args, work)
         for workload in WORKLOADS:
-            saif, window_ns = record(binary, workload, work, args.timeout)
+            saif, begin_ns, end_ns = record(binary, workload, work, args.timeout)
             pipes = analyse(args, work, "pie_pipe", saif, [(name, "%s/%s" % (SCOPE, name)) for name in PARTITIONS], liberty)
             top = analyse(args, work, "pie_top", saif, [("top", SCOPE)], liberty)
-            rows[workload] = (window_ns, pipes, top["top"])
+            rows[workload] = (begin_ns, end_ns, pipes, top["top"])
     except (PowerError, netlist.NetlistError, OSError) as error:
         print("power: %s" % error)
         print("power: FAIL")
@@ -266,19 +290,23 @@ def main():
         print("%-13s %9s %s %8s %9s %10s" % ("workload", "window", " ".join("%7s" % name for name in PARTITIONS),
                                              "top", "macros", "chip mW"))
         for workload in WORKLOADS:
-            window_ns, pipes, top = rows[workload]
-            chip = sum(pipes[name][0] for name in PARTITIONS) + top[0]
-            macros = sum(pipes[name][1] for name in PARTITIONS) + top[1]
+            begin_ns, end_ns, pipes, top = rows[workload]
+            chip = sum(pipes[name].cells for name in PARTITIONS) + top.cells
+            macros = sum(pipes[name].macros for name in PARTITIONS) + top.macros
             table[workload] = chip
             handle.write("%s\t%.0f\t%s\t%.4f\t%.4f\t%.4f\n" % (
-                workload, window_ns, "\t".join("%.4f" % pipes[name][0] for name in PARTITIONS), top[0], macros, chip))
-            print("%-13s %7.0fns %s %8.3f %9.3f %10.3f" % (workload, window_ns,
-                  " ".join("%7.3f" % pipes[name][0] for name in PARTITIONS), top[0], macros, chip))
+                workload, end_ns - begin_ns, "\t".join("%.4f" % pipes[name].cells for name in PARTITIONS), top.cells,
+                macros, chip))
+            print("%-13s %7.0fns %s %8.3f %9.3f %10.3f" % (workload, end_ns - begin_ns,
+                  " ".join("%7.3f" % pipes[name].cells for name in PARTITIONS), top.cells, macros, chip))
             for label, figure in list(pipes.items()) + [("top", top)]:
-                if figure[2] < MIN_ANNOTATED:
+                if figure.annotated < MIN_ANNOTATED:
                     problems.append("%s %s: %.1f%% of pins have activity from the run, below %g%%" % (
-                        workload, label, figure[2], MIN_ANNOTATED))
-        lowest = min(figure[2] for _, pipes, top in rows.values() for figure in list(pipes.values()) + [top])
+                        workload, label, figure.annotated, MIN_ANNOTATED))
+        lowest = min(figure.annotated for _, _, pipes, top in rows.values() for figure in list(pipes.values()) + [top])
+    print()
+    print_levels(rows, os.path.join(work, "power_levels.tsv"))
+    print()
     print("figure annotated_pins_min_pct %.1f" % lowest)
     for workload in WORKLOADS:
         print("figure %s_cells_mw %.3f" % (workload, table[workload]))
@@ -287,6 +315,42 @@ def main():
         print("violation: %s" % problem)
     print("power: %s" % ("FAIL" if problems else "pass"))
     return 1 if problems else 0
+
+
+def level_rows(rows):
+    # (level, workload, scope, figure), the busiest partition copy standing for pie_pipe
+    found = []
+    for workload in WORKLOADS:
+        _, _, pipes, top = rows[workload]
+        busiest = max(PARTITIONS, key=lambda name: pipes[name].cells)
+        figures = [pipes[name] for name in PARTITIONS] + [top]
+        chip = Figure(*[sum(getattr(figure, field) for figure in figures) for field in Figure._fields])
+        chip = chip._replace(annotated=min(figure.annotated for figure in figures))
+        found += [("pie_pipe", workload, "%s, busiest copy" % busiest, pipes[busiest]),
+                  ("pie_top", workload, "own cells", top),
+                  ("chip", workload, "8 x pie_pipe + pie_top", chip)]
+    return found
+
+
+def print_levels(rows, path):
+    # SRAM figures come from the fakeram views, which exist at the typical corner only
+    print("power by level in mW, typical corner (* estimate: the SRAM views are typical-only)")
+    print("%-9s %-13s %10s %9s %11s %10s  %s" % ("level", "workload", "std cells", "SRAMs", "macro nets", "total",
+                                                 "activity"))
+    with open(path, "w") as handle:
+        handle.write("level\tworkload\tscope\tstd_cells_mw\tsram_mw_estimate\tmacro_nets_mw\ttotal_mw_estimate"
+                     "\tbench_run\twindow_begin_ns\twindow_end_ns\n")
+        for level, workload, scope, figure in level_rows(rows):
+            begin_ns, end_ns = rows[workload][:2]
+            run = "pie_top_tb +test=%s" % workload
+            print("%-9s %-13s %10.3f %8.3f* %11.3f %9.3f*  %s, %s, %.0f to %.0f ns" % (
+                level, workload, figure.cells, figure.srams, figure.macro_nets, figure.total, run, scope,
+                begin_ns, end_ns))
+            handle.write("%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f\t%s\t%.0f\t%.0f\n" % (
+                level, workload, scope, figure.cells, figure.srams, figure.macro_nets, figure.total, run,
+                begin_ns, end_ns))
+    print("SRAMs: internal and leakage power of the fakeram macros (context SRAMs in pie_pipe, key table in pie_top)")
+    print("macro nets: switching of the nets driven by macro pins (SRAM read data, and at the top the partition outputs)")
 
 
 if __name__ == "__main__":
