@@ -50,6 +50,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export HOLD_SLACK_MARGIN = 10
+# slew and load kept a tenth inside their limits, for the routes that the estimates miss
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+# after routing, nets whose slew passes this share of their limit get a buffer
+export ROUTED_SLEW_SHARE = 0.8
+export ROUTED_SLEW_BUFFER = BUFx6f_ASAP7_75t_R
+# the extracted wires time as sign-off does, so hold after routing needs little margin
+export ROUTED_HOLD_MARGIN = 3
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export TNS_END_PERCENT = 100
 
 # clock tree: root gates beside the partitions' clock pins, key tables on the register

@@ -1,5 +1,5 @@
-# Hold and setup repair on the extracted wires, then the nets that it changed are routed
-# again. Both corners are timed from the same extraction.
+# Slew, setup and hold repair on the extracted wires, and the nets that it changed are
+# routed again. Both corners are timed from the same extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
@@ -8,8 +8,57 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# A long route round a channel mouth can take a net's slew past its limit, which only the
+# extracted wires show. Such a net gets a buffer halfway to its farthest load. The repair
+# of the flow is not used here, since it also buffers hundreds of nets over the
+# partitions against coupling, which no limit asks for.
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [[$iterm getInst] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
 global_route -start_incremental
-repair_timing_helper
+set slow_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set limit [sta::max_slew_check_limit $pin]
+  if {$limit <= 0 || [get_property $pin slew_max] < $::env(ROUTED_SLEW_SHARE) * $limit} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  dict lappend slow_nets [get_full_name $net] $pin
+}
+set slew_buffer [lindex $::env(ROUTED_SLEW_BUFFER) 0]
+dict for {name pins} $slow_nets {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  lassign [pin_location $driver] driver_x driver_y
+  set far ""
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [pin_location $pin] x y
+    set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$far eq "" || $length > $far_length} {
+      set far $pin
+      set far_length $length
+      set far_x $x
+      set far_y $y
+    }
+  }
+  set location [list [ord::dbu_to_microns [expr {($driver_x + $far_x) / 2}]] \
+    [ord::dbu_to_microns [expr {($driver_y + $far_y) / 2}]]]
+  insert_buffer -buffer_cell $slew_buffer -net $net -location $location -buffer_name slew_eco_ -net_name slew_eco_
+  utl::info FLW 980 [format "%s: slew %.1f ps at %s, a buffer at (%.2f, %.2f)" $name \
+    [get_property [lindex $pins 0] slew_max] [get_full_name [lindex $pins 0]] {*}$location]
+}
+utl::info FLW 981 "[dict size $slow_nets] nets buffered for slew"
+
+repair_timing_helper -setup
+set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -verbose
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
