@@ -251,9 +251,4 @@ package pie_tb_pkg;
         return key;
     endfunction
 
-    // words of each SRAM model that are not zero, by the path of the counter bound into it,
-    // counted again each time sram_scan changes
-    int unsigned sram_nonzero[string];
-    int          sram_scan = 0;
-
 endpackage

@@ -203,10 +203,6 @@ module pie_top_tb;
         .trn_tx3_tready (out_tready[7])
     );
 
-    // word counters in every SRAM model, for the checks after BIST
-    bind fakeram_256x64 pie_sram_words #(.WIDTH(64)) u_words (.words(mem));
-    bind fakeram_256x128 pie_sram_words #(.WIDTH(128)) u_words (.words(mem));
-
     // bench state
 
     random           rng;
@@ -990,17 +986,16 @@ module pie_top_tb;
         return longint'(pie_sram_stats_pkg::enable_cycles[sram_path[s]]);
     endfunction
 
-    // words that are not zero in each SRAM model, from the counter bound into it
+    // words that are not zero in each SRAM model, as the models count them on request
     task automatic count_sram_words(output int unsigned nonzero[18]);
-        pie_tb_pkg::sram_scan++;
+        pie_sram_stats_pkg::count_request++;
         @(negedge clk);
         for (int s = 0; s < 18; s++) begin
-            string path = {sram_path[s], ".u_words"};
             nonzero[s] = 0;
-            if (!pie_tb_pkg::sram_nonzero.exists(path))
-                fail($sformatf("bench: no word counter in %s", sram_name(s)));
+            if (!pie_sram_stats_pkg::nonzero_words.exists(sram_path[s]))
+                fail($sformatf("bench: no word count from %s", sram_name(s)));
             else
-                nonzero[s] = pie_tb_pkg::sram_nonzero[path];
+                nonzero[s] = pie_sram_stats_pkg::nonzero_words[sram_path[s]];
         end
     endtask
 
@@ -2633,26 +2628,6 @@ module pie_top_tb;
         fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
         $display("BENCH FAIL");
         $finish;
-    end
-
-endmodule
-
-module pie_sram_words #(
-    parameter int WIDTH = 64
-) (
-    input logic [WIDTH-1:0] words [0:255]
-);
-
-    string path;
-
-    initial path = $sformatf("%m");
-
-    always @(pie_tb_pkg::sram_scan) begin
-        automatic int unsigned count = 0;
-        for (int w = 0; w < 256; w++)
-            if (words[w] !== '0)
-                count++;
-        pie_tb_pkg::sram_nonzero[path] = count;
     end
 
 endmodule

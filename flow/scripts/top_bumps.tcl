@@ -1,28 +1,31 @@
 set block [ord::get_db_block]
 
-# each rail's straps come in bundles of five, and a bump stands over the middle one
-proc bundle_middles {spans} {
-  set step [ord::microns_to_dbu 4.2]
-  set tolerance [ord::microns_to_dbu 0.1]
-  set centres [lmap span $spans {expr {([lindex $span 0] + [lindex $span 1]) / 2}}]
-  set middles {}
-  foreach span $spans centre $centres {
-    set neighbours 0
-    foreach other $centres {
-      foreach offset [list [expr {-2 * $step}] [expr {-$step}] $step [expr {2 * $step}]] {
-        if {abs($other - $centre - $offset) <= $tolerance} {
-          incr neighbours
-        }
-      }
-    }
-    if {$neighbours == 4} {
-      lappend middles $span
-    }
-  }
-  return $middles
+# bumps every 25 um, VDD and VSS in turn, centred on the core as the grid's straps are
+proc bump_offset {length} {
+  set bumps [expr {int(floor($length / 25.0))}]
+  return [expr {0.1 * round(($length - 25.0 * ($bumps - 1)) / 0.2)}]
 }
 
-# a bump of each rail wherever the middle straps of its M8 and M9 bundles cross, 50 um apart
+# the straps whose middles lie on the bump pitch from the first bump of their rail
+proc bump_straps {spans first} {
+  set pitch [ord::microns_to_dbu 50]
+  set first [ord::microns_to_dbu $first]
+  set tolerance [ord::microns_to_dbu 0.1]
+  set found {}
+  foreach span $spans {
+    set centre [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+    set phase [expr {($centre - $first) % $pitch}]
+    if {$phase <= $tolerance || $pitch - $phase <= $tolerance} {
+      lappend found $span
+    }
+  }
+  return $found
+}
+
+# a bump of each rail wherever its M8 and M9 straps cross on its 50 um pitch
+set core [$block getCoreArea]
+set first_x [bump_offset [ord::dbu_to_microns [$core dx]]]
+set first_y [bump_offset [ord::dbu_to_microns [$core dy]]]
 set bumps [open $::env(RESULTS_DIR)/bumps.csv w]
 puts $bumps "net,layer,x_um,y_um"
 foreach name {VDD VSS} {
@@ -40,8 +43,12 @@ foreach name {VDD VSS} {
       }
     }
   }
-  set rows [bundle_middles [lsort -unique $rows]]
-  set columns [bundle_middles [lsort -unique $columns]]
+  set shift [expr {$name eq "VDD" ? 0 : 25}]
+  set rows [bump_straps [lsort -unique $rows] [expr {$first_y + $shift}]]
+  set columns [bump_straps [lsort -unique $columns] [expr {$first_x + $shift}]]
+  if {[llength $rows] != 12 || [llength $columns] != 4} {
+    utl::error FLW 905 "$name: [llength $rows] bump rows and [llength $columns] bump columns, expected 12 and 4"
+  }
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $name]

@@ -28,4 +28,12 @@ module fakeram_256x128 (
         end
     end
 
+    always @(pie_sram_stats_pkg::count_request) begin
+        automatic int unsigned count = 0;
+        for (int word = 0; word < 256; word++)
+            if (mem[word] !== '0)
+                count++;
+        pie_sram_stats_pkg::nonzero_words[path] = count;
+    end
+
 endmodule
