@@ -135,26 +135,28 @@ Power
 -----
 
 The block has one supply, VDD, and ground, VSS. Its M8 and M9 mesh is fed from bumps at a
-50 um pitch on each rail, in four columns at x = 25, 75, 125 and 175 um. Along each column
-the rails alternate every 25 um:
+50 um pitch on each rail, with the two rails' bumps offset by 25 um in both directions:
 
-========= ========================================== ========
-rail      bump sites (um)                            count
-========= ========================================== ========
-VDD       x as above, y = 25 + 50j for j = 0 to 10   44
-VSS       x as above, y = 50 + 50j for j = 0 to 10   44
-========= ========================================== ========
+========= ================================================= ========
+rail      bump sites (um)                                   count
+========= ================================================= ========
+VDD       x = 17, 67, 117, 167 and y = 14 + 50j, j = 0 to 11  48
+VSS       x = 42, 92, 142, 192 and y = 39 + 50j, j = 0 to 11  48
+========= ================================================= ========
 
-The chip's bump map must place a bump of the right rail on each of these sites. They are the
-sources of the block's IR analysis.
+The chip's bump map must place a bump of the right rail on each of these sites, each a pad
+of about 16 um. They are the block's VDD and VSS pins on M9 in its LEF and the sources of
+its IR analysis. Under them the M8 and M9 straps of the two rails alternate every 5 um, so
+the chip's own M9 and pad layers must not cross the block.
 
 The static IR drop of the block is at most 3% per rail at 1.25 times its full-load power,
 which is 2.4% at full load. The block's partitions take 0.5% of it and the top level 1.9%,
 measured from the bump sites. The chip's package and bump drop are outside this budget.
 
-The SRAM models of the kit carry no power data. The IR analysis assumes 5 mW for each of the
-16 ``fakeram_256x64`` and 8 mW for each of the 2 ``fakeram_256x128``, 96 mW in all, and
-figures that rest on these values are estimates.
+The kit's SRAM views carry only placeholder power figures, typical-only. The IR analysis
+takes 5 mW for each of the 16 ``fakeram_256x64`` and 8 mW for each of the 2
+``fakeram_256x128``, 96 mW in all, and every figure that rests on the SRAM views or on these
+values is an estimate.
 
 Programming
 -----------

@@ -753,14 +753,36 @@ Routing and power
 
 Partitions route on M1 to M6 and the top on M1 to M7. The channels are placement blockages.
 The partition's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
-The top adds its own rails in the spine and strips, M7 straps over everything and an M8 and
-M9 mesh. The mesh is centred on the die and fed by VDD and VSS bumps at a 50 um pitch on
-each rail. VDD bumps stand at x = 17, 67, 117 and 167 um and y = 14 + 50j, and VSS bumps at
-x = 42, 92, 142 and 192 um and y = 39 + 50j, for j = 0 to 11, which gives 48 bumps per rail.
-Each rail's M8 and M9 strap is a bundle of five 1.6 um straps, 4.2 um apart and centred on
-its bumps' row or column, because a single strap of these thin layers dropped 4 to 5% of
-the supply. Each bump is a 16 um pad over the middle strap of its bundle, and the IR check
-feeds it at nine points along that strap under the pad.
+The top adds its own rails, M5 and M6 pairs every 5.4 um in the spine, strips and margins,
+M7 pairs every 10.8 um over everything and an M8 and M9 mesh. The mesh is fed by VDD and VSS
+bumps at a 50 um pitch on each rail, centred on the die. VDD bumps stand at x = 17, 67, 117
+and 167 um and y = 14 + 50j, and VSS bumps at x = 42, 92, 142 and 192 um and y = 39 + 50j,
+for j = 0 to 11, which gives 48 bumps per rail. Each bump is a 16 um pad over an M9 strap of
+its rail, and the IR check feeds it at nine points along that strap under the pad.
+
+The grid is sized from where the current is drawn. At full load the IR check sees about
+220 mW at 0.7 V, 0.31 A, or 2.5 uA per um2 on average, and several times that at the
+passage mouths, where the edge strips hold the streams' port, repair and hold buffers. M7,
+M8 and M9 have about 0.4, 0.34 and 0.4 ohm a square in the extraction rules, so a 0.544 um
+M7 strap drops as much over 10 um as the whole top's budget allows for a few milliamperes.
+The top's share of the drop is 1.9%, 13.3 mV.
+
+- The M8 and M9 straps of the two rails alternate every 5 um, 1.6 um wide, so that each rail
+  has a strap every 10 um on both layers and no point lies more than 5 um from an M8 and an
+  M9 strap of either rail. M7 then carries current no further than 5 um. Each rail's M9
+  straps run through its bump columns. The width stays under 1.805 um, above which vias
+  from above need two cuts, and the 3.4 um gaps keep the grid builder from dropping straps.
+- Every strip cell lies within 2.7 um of an M5 strap of each rail. The halo of the partition
+  grid (1.08 um at the pin edges, 4.32 um over the channels) cuts the pair that the 5.4 um
+  pitch would put at the west strip's inner edge, so that strip has a pair of its own at
+  x = 6.84 um, where the pitch puts two in the east strip. The halo keeps M5 and M6 straps
+  out of the channels and off the partitions' pin edges, so the stream wires turn into the
+  channels on free tracks.
+
+With this grid the top drops 1.59% on VDD and 1.45% on VSS at full load (``signoff_top_8``).
+Bundles of five straps under each rail's bump rows and columns, with the same metal, had
+dropped 2.23% on VSS at the west strip's mouths, where the strip's inner cells drew current
+through 4.5 um of M1 rail and up to 25 um of M7 (run record ``top_route_15``).
 
 Clocking
 --------
@@ -822,13 +844,39 @@ The SRAM models carry no power. The IR check takes 5 mW for each ``fakeram_256x6
 Cells
 ~~~~~
 
-========== ================= ======================
-level      estimate          ceiling (twice)
-========== ================= ======================
-pie_pipe   25,000            50,000
-pie_top    17,000            34,000
-========== ================= ======================
+The plan estimated 25,000 placed cells per partition and 17,000 at the top, about 217,000
+for the chip, with locked ceilings at twice these. The measured counts of the final layouts
+(``pipe_route_5`` and ``top_route_20``, counted by ``scripts/cell_count.py`` from each
+stage's DEF, with fill cells and macros left out) are below. The sign-off command's cell
+count is the synthesized logic, and its placed count leaves out the physical cells.
 
-A count of the top's planned structures (slices, descriptor registers, counters, port
-buffers, APB read multiplexer, BIST, hold buffers) gives 19,000 to 20,000 cells, within the
-ceiling. The placed design holds about 217,000 cells.
+================================= ========= ========= ========= =========
+cells                             pie_pipe            pie_top
+--------------------------------- ------------------- -------------------
+origin                            placed    routed    placed    routed
+================================= ========= ========= ========= =========
+synthesized logic                 19,977    19,948    31,021    31,018
+hold cells                        0         2,842     29        7,358
+clock tree                        0         979       0         1,381
+port buffers                      473       473       3,082     2,787
+repair buffers and rebuilt logic  1,104     1,118     13,755    12,643
+placed cells                      21,554    25,360    47,887    55,187
+taps and end caps                 1,540     1,540     15,937    15,937
+================================= ========= ========= ========= =========
+
+Synthesis gives 20,263 cells for the partition and 31,298 for the top. The chip holds
+8 x 25,360 + 55,187 = 258,067 placed cells and 18 SRAMs, 19% over the estimate, for three
+reasons:
+
+- The partition holds 5,914 flip-flops against the 4,650 of the first count, 2,882 of them
+  in the ingress with its 16-beat lookahead, at a skid depth of 2, the bottom of its range.
+- The top's own logic is 31,298 cells against 17,000. Its 9,301 flip-flops (6,240 in the
+  sixteen two-entry slices, 1,056 in the error counters, 1,300 in the descriptor fan-out)
+  are mapped to flip-flops with an inverted output, each with an inverter (9,804 in all),
+  and the slices' entry multiplexers take about 7,700 AO and NOR cells.
+- The top's stream wires cross the channels and the spine, 55 to 110 um each, and take
+  12,643 repair buffers and 2,787 port buffers. The input ports' hold budget, with the
+  registers' clock half a nanosecond into the tree, takes most of the 7,358 hold cells.
+
+Neither level is padded or cut to meet the estimate. The synthesized logic of each level
+stays under its ceiling.

@@ -37,3 +37,9 @@ top_route_13,2026-12-20,fb2e6c3+,pie_top,5_route,,,,,27,,,,partition grid halo t
 top_route_14,2026-12-20,95b85e1,pie_top,6_final,0.014,0.000,0.007,,0,8060.2,,61608,top_route_12's flow again after the halo trial; every figure equal; final top layout
 signoff_top_3,2026-12-20,95b85e1,pie_top,signoff,0.006,0.000,0.005,,0,8060.2,,61608,whole sign-off run of the final top with --record (72 min): 26 pass; ir VSS 2.23%, two output slews and mutants 25 of 30 fail, all in pending
 flat_timing_2,2026-12-20,95b85e1,chip,flat,0.014,0.000,0.007,,,,,,flat timing of pipe_route_5 and top_route_14 in four sessions: boundary +0.030 ns setup at slow and +0.018 ns hold at fast
+top_cts_2,2026-12-20,a56dd98+,pie_top,4_cts,0.011,0.000,,,,,,47716,clock trunk built by hand from the west pin through the middle channel to taps beside the root gates: top registers' mean latency 567.5 ps on the placement of top_route_14 against 602.9 and 615.4 ps in the whole flow; not kept (runs/top_cts_2.rst)
+top_route_15,2026-12-20,a56dd98+,pie_top,5_route,,,,,72,,,,hold buffers for hold repair (5413 hold cells at global route against 13066); the flow's slew repair at 20% margins in the global-route and routed hooks also buffered 8848 nets over the partitions and the routed ECO left 72 router violations in the east strip; extraction refused the layout
+top_route_16,2026-12-20,a56dd98+,pie_top,6_final,0.009,0.000,0.009,,0,7666.6,,57814,slew repair taken out of the hooks; after routing a buffer on each net over 80% of its slew limit (none) and hold repair at 3 ps margin; passages take the other rail's nearest M8 bundle strap; electrical 13 of 13 and slack 42 of 42 (signoff_top_4); IR refused: the bottom swap cut the VDD M9 straps short of the first bumps
+top_route_17,2026-12-20,a56dd98+,pie_top,6_final,0.009,0.000,0.009,,0,7666.7,,57817,outermost M8 strap of each rail kept; IR VDD 1.54% VSS 2.40% at the west channel 3 mouth whose VSS strap went to VDD (signoff_top_5)
+top_route_18,2026-12-20,a56dd98+,pie_top,6_final,0.013,0.000,0.007,,0,7566.0,,56909,each rail's strap nearest a passage moves to its middle; IR VDD 1.47% VSS 2.33% at the west channel 1 mouth (signoff_top_6); electrical and slack pass
+top_route_19,2026-12-20,a56dd98+,pie_top,6_final,0.023,0.000,0.009,,0,7513.6,,56483,M8 and M9 straps of the two rails alternate every 5 um; IR VDD 1.80% VSS 2.17% at the west channel 3 mouth (signoff_top_7); the strip's inner cells 4.5 um of M1 from an M5 strap
