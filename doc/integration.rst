@@ -149,6 +149,10 @@ of about 16 um. They are the block's VDD and VSS pins on M9 in its LEF and the s
 its IR analysis. Under them the M8 and M9 straps of the two rails alternate every 5 um, so
 the chip's own M9 and pad layers must not cross the block.
 
+At full load the block draws about 220 mW from 0.7 V, 0.31 A, or 6.5 mA a bump on each rail
+on average, and 8.2 mA at 1.25 times full load (sign-off run ``signoff_top_8``, an estimate,
+with the SRAMs at the values below).
+
 The static IR drop of the block is at most 3% per rail at 1.25 times its full-load power,
 which is 2.4% at full load. The block's partitions take 0.5% of it and the top level 1.9%,
 measured from the bump sites. The chip's package and bump drop are outside this budget.
@@ -201,10 +205,11 @@ view        content
 GDS         ``pie_top`` with the eight partitions merged, and ``pie_pipe`` alone.
             The SRAMs are empty cell references, since the kit's SRAM models have
             no layout.
-LEF         abstract of ``pie_pipe``. The abstract of ``pie_top`` is not written
-            yet.
-Liberty     timing models of ``pie_pipe`` at the slow, typical and fast corners,
-            functional mode. The model of ``pie_top`` is not written yet.
+LEF         abstracts of ``pie_top`` (``pie_top.lef``, with its bump pins on M9) and
+            of ``pie_pipe``
+Liberty     timing models of both levels at the slow, typical and fast corners,
+            functional mode, each written in a session of its own from the
+            extracted wires, with the clock's source latency left to the chip
 netlist     Verilog of ``pie_top`` and ``pie_pipe``, with scan chains stitched
 SPEF        extracted parasitics of ``pie_top`` and of ``pie_pipe``
 SDC         constraints of each level for the functional and shift modes, the
@@ -212,4 +217,19 @@ SDC         constraints of each level for the functional and shift modes, the
 =========== =====================================================================
 
 The standard cells and SRAM models are referenced from the ASAP7 kit and are not part of
-the hand-off.
+the hand-off. The routed databases of both levels stay in the build folder
+(``build/pie_top/place/6_final.odb`` and ``build/pie_pipe/place/6_final.odb``, with
+``6_final.def`` beside each).
+
+Known limits
+------------
+
+- Every figure on a path, power or drop that touches an SRAM rests on the kit's
+  typical-only SRAM views and is an estimate.
+- The mutation score of the top's testbench is 25 of 30 against 26. The five survivors
+  change no output that a test can see: two hold a unit clock gate open, one drops the
+  reset of a register that clears itself, one removes a BIST done pulse that the other
+  engine of the same context store gives in the same cycle, and one needs a tracker state
+  that no input reaches.
+- The ingress unit's clock gate of an enabled pipe stays open while the pipe is idle. The
+  idle workload keeps its root gates closed, so its power figure is not affected.
