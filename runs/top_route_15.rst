@@ -113,4 +113,17 @@ IR drop at full load, VDD and VSS          1.64%, 2.23%  1.47%, 2.33%  1.59%, 1.
 power in the IR check (mW)                 222           219           220
 ========================================== ============= ============= =============
 
-The whole sign-off run on ``top_route_20`` is ``signoff_top_9``.
+Hold at sign-off
+----------------
+
+``top_route_21`` is ``top_route_20`` with the bump pins found on the alternating straps (the
+netlist is the same file). Its whole sign-off run (``signoff_top_9``, stopped after 25 of its
+checks) failed hold at the fast corner by 1 ps on two port paths, and could not judge power
+and IR drop, since the partition's own report had been emptied by a stopped run of its own::
+
+  fail hold/func/FF: -0.000969 ns (at least 0), trn_rx2_tdata[14] to
+       g_pipe[2].u_in_slice.out_data[14]$_DFFE_PP_/D; 2 of 21625 endpoints miss
+
+The flow read the same path at +14.0 ps from the same extraction: its capture clock came
+25 ps earlier and the data 10 ps earlier than sign-off's. The repair after routing therefore
+keeps 10 ps of hold margin again (``top_route_22``), as up to ``top_route_14``.

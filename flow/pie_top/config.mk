@@ -56,8 +56,9 @@ export CAP_MARGIN = 10
 # after routing, nets whose slew passes this share of their limit get a buffer
 export ROUTED_SLEW_SHARE = 0.8
 export ROUTED_SLEW_BUFFER = BUFx6f_ASAP7_75t_R
-# the extracted wires time as sign-off does, so hold after routing needs little margin
-export ROUTED_HOLD_MARGIN = 3
+# hold after routing keeps 10 ps, since the flow read a port path's hold 15 ps better than
+# sign-off did on the same extraction (trn_rx2_tdata[14], +14.0 against -1.0 ps)
+export ROUTED_HOLD_MARGIN = 10
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export TNS_END_PERCENT = 100
 
