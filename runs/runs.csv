@@ -43,3 +43,7 @@ top_route_16,2026-12-20,a56dd98+,pie_top,6_final,0.009,0.000,0.009,,0,7666.6,,57
 top_route_17,2026-12-20,a56dd98+,pie_top,6_final,0.009,0.000,0.009,,0,7666.7,,57817,outermost M8 strap of each rail kept; IR VDD 1.54% VSS 2.40% at the west channel 3 mouth whose VSS strap went to VDD (signoff_top_5)
 top_route_18,2026-12-20,a56dd98+,pie_top,6_final,0.013,0.000,0.007,,0,7566.0,,56909,each rail's strap nearest a passage moves to its middle; IR VDD 1.47% VSS 2.33% at the west channel 1 mouth (signoff_top_6); electrical and slack pass
 top_route_19,2026-12-20,a56dd98+,pie_top,6_final,0.023,0.000,0.009,,0,7513.6,,56483,M8 and M9 straps of the two rails alternate every 5 um; IR VDD 1.80% VSS 2.17% at the west channel 3 mouth (signoff_top_7); the strip's inner cells 4.5 um of M1 from an M5 strap
+top_route_20,2026-12-20,a56dd98+,pie_top,6_final,0.008,0.000,0.005,,0,7609.3,,55187,an M5 pair at the west strip's inner edge besides the alternating M8 and M9 straps: IR VDD 1.59% VSS 1.45% (signoff_top_8); 7358 hold cells
+top_route_21,2026-12-20,167ca13,pie_top,6_final,0.008,0.000,0.005,,0,7609.3,,55187,top_route_20 with the bump pins found on the alternating straps (same netlist); whole sign-off run signoff_top_9 stopped after 25 checks: hold at the fast corner -0.001 ns on two port paths that the flow read at +0.014
+top_route_22,2026-12-20,682bd3c,pie_top,6_final,0.018,0.000,0.005,,0,7716.2,,57028,hold repair after routing at 10 ps margin again (2941 hold cells added there); the layout of signoff_top_10
+signoff_pipe_2,2026-12-20,682bd3c,pie_pipe,signoff,0.058,0.000,0.012,,0,4209.3,59.2,25360,whole sign-off run of pipe_route_5 with the outline goal of the limits (39 min at -j 4): SIGNOFF PASS, 28 checks

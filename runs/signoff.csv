@@ -10,7 +10,7 @@ pie_pipe,excepted_endpoints,0
 pie_pipe,exceptions,2
 pie_pipe,hold_slack_ns,0.012445
 pie_pipe,period_ns,1
-pie_pipe,power_mw,21.1505
+pie_pipe,power_mw,21.1502
 pie_pipe,setup_slack_ns,0.057526
 pie_pipe,synth_cells,20263
 pie_pipe,timed_endpoints,26030
