@@ -59,6 +59,9 @@ export ROUTED_SLEW_BUFFER = BUFx6f_ASAP7_75t_R
 # hold after routing keeps 10 ps, since the flow read a port path's hold 15 ps better than
 # sign-off did on the same extraction (trn_rx2_tdata[14], +14.0 against -1.0 ps)
 export ROUTED_HOLD_MARGIN = 10
+# and register inputs under 20 ps here, with 100 ps of setup, get one more hold buffer
+export ROUTED_HOLD_CHECK = 20
+export ROUTED_HOLD_SETUP_SPARE = 100
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export TNS_END_PERCENT = 100
 

@@ -58,6 +58,20 @@ repair_timing_helper -setup
 set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -verbose
+
+# Sign-off extracts the wires again and reads the clock nets with about 9% more load, so it
+# found a port path's hold 15 ps worse than this stage did. Every register input under
+# ROUTED_HOLD_CHECK of hold here, with setup to spare, gets one more hold buffer.
+set hold_buffer [lindex $::env(HOLD_CELLS) 0]
+set added 0
+foreach pin [get_pins -hierarchical */D] {
+  if {[get_property $pin slack_min] < $::env(ROUTED_HOLD_CHECK)
+      && [get_property $pin slack_max] > $::env(ROUTED_HOLD_SETUP_SPARE)} {
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name hold_signoff_ -net_name hold_signoff_
+    incr added
+  }
+}
+utl::info FLW 982 "$added register inputs got a hold buffer for sign-off's reading"
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
