@@ -47,3 +47,6 @@ top_route_20,2026-12-20,a56dd98+,pie_top,6_final,0.008,0.000,0.005,,0,7609.3,,55
 top_route_21,2026-12-20,167ca13,pie_top,6_final,0.008,0.000,0.005,,0,7609.3,,55187,top_route_20 with the bump pins found on the alternating straps (same netlist); whole sign-off run signoff_top_9 stopped after 25 checks: hold at the fast corner -0.001 ns on two port paths that the flow read at +0.014
 top_route_22,2026-12-20,682bd3c,pie_top,6_final,0.018,0.000,0.005,,0,7716.2,,57028,hold repair after routing at 10 ps margin again (2941 hold cells added there); the layout of signoff_top_10
 signoff_pipe_2,2026-12-20,682bd3c,pie_pipe,signoff,0.058,0.000,0.012,,0,4209.3,59.2,25360,whole sign-off run of pipe_route_5 with the outline goal of the limits (39 min at -j 4): SIGNOFF PASS, 28 checks
+signoff_top_9,2026-12-20,167ca13,pie_top,signoff,,,-0.001,,,7609.3,,55187,whole run on top_route_21 stopped after 25 checks: hold at the fast corner -0.001 ns on two port paths (trn_rx2_tdata[14]); power and ir could not run without the partition's report
+signoff_top_10,2026-12-20,682bd3c,pie_top,signoff,,,-0.002,,,7716.2,,57028,whole run on top_route_22 stopped after 20 checks (all others pass): hold at the fast corner -0.0015 ns on three port paths that the flow read above 10 ps
+top_route_23,2026-12-20,6ade70e,pie_top,6_final,0.018,0.000,0.010,,0,7719.4,,57083,one more hold buffer on each register input under 20 ps of hold after routing (55); the layout of signoff_top_11

@@ -124,6 +124,13 @@ and IR drop, since the partition's own report had been emptied by a stopped run 
   fail hold/func/FF: -0.000969 ns (at least 0), trn_rx2_tdata[14] to
        g_pipe[2].u_in_slice.out_data[14]$_DFFE_PP_/D; 2 of 21625 endpoints miss
 
-The flow read the same path at +14.0 ps from the same extraction: its capture clock came
-25 ps earlier and the data 10 ps earlier than sign-off's. The repair after routing therefore
-keeps 10 ps of hold margin again (``top_route_22``), as up to ``top_route_14``.
+The flow read the same path at +14.0 ps from its own extraction: its capture clock came
+25 ps earlier and the data 10 ps earlier than sign-off's, and sign-off's extraction gave
+the clock nets about 9% more load (30.5 against 28.0 fF on ``clkbuf_1_0_0_clk``). The repair
+after routing kept 10 ps of hold margin again in ``top_route_22``, as up to
+``top_route_14``, but it saw that path above 10 ps, and sign-off's run on it
+(``signoff_top_10``, stopped after 20 checks) still failed the same path by 1.5 ps on three
+endpoints. Only 189 register inputs read under 20 ps of hold in the flow at the fast
+corner, so the stage after routing now gives each register input under 20 ps, with 100 ps
+of setup to spare, one more hold buffer (an HB1xp67, about 18 ps at the fast corner):
+55 inputs in ``top_route_23``, whose whole sign-off run is ``signoff_top_11``.

@@ -11,60 +11,61 @@ the descriptor fan-out, the port register slices, the error counters, BIST contr
 
 ![pie_top after placement](doc/images/pie_top_placed.png)
 
-The picture is the top after placement (run top_route_14): the receive partitions in the
+The picture is the top after placement (run top_route_23): the receive partitions in the
 west column, the transmit partitions mirrored in the east column, the two key-table SRAMs
 back to back in the spine, and the stream pins at the mouths of the channels.
 
-**Status: not signed off.** `pie_pipe` gives SIGNOFF PASS. `pie_top` is routed to GDS at
-full size with the routed partition views, and its whole sign-off run passes timing,
-equivalence with the RTL, crossings, gate-level simulation, coverage, LVS and DRC, but fails static IR drop on VSS (2.23%
-against the top's share of 1.9%), the slew limit on two output-port nets and the mutation
-score (25 of 30), as listed below and in `signoff/pending`. An ECO for the two slews has not
-been run.
+**Status: not signed off.** `pie_pipe` gives SIGNOFF PASS (signoff_pipe_2). `pie_top` is
+routed to GDS at full size with the routed partition views, and its whole sign-off run
+(signoff_top_11) passes its checks but two: hold at the fast corner misses by 0.38 ps on one input-port path, which the flow reads 14 ps better than sign-off (an ECO stage on the final routed database is the next step), and the testbench's mutation score is 25 of 30 against 26. Its mutation score is 25 of 30 against 26: the five survivors
+change no output that a test can see, as `signoff/pending` gives in full. The static IR
+drop and the output slews that the first full pass missed are fixed (run record
+top_route_15).
 
 ## RTL freeze
 
 The RTL is frozen at commit 541c92b. The partition outline is 69.12 x 138.24 um (1,280
 sites by 512 rows) and the die 209.088 x 603.072 um, fixed by the placed utilization of
-`pie_pipe`, 55.7% against the target of 56% (check-floorplan on pipe_route_5). Coverage
-runs in CI from this commit on, and later RTL changes need a reason from a report, a review
-or a failing test.
+`pie_pipe`, 55.7% against the target of 56% (check-floorplan on pipe_route_5). The outline
+is a goal of the locked limits at both levels. Coverage runs in CI from this commit on, and
+later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
+Figures of `pie_top` come from its layout top_route_23 (commit 6ade70e) and of `pie_pipe`
+from pipe_route_5, with the sign-off runs and the project's checks named in each row.
+
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns, hold +0.012 ns; pie_top setup +0.006 ns and hold +0.005 ns, every mode and corner (42 of 42) | signoff_pipe_1 (2172bd0); signoff_top_3 (95b85e1) |
-| flat timing across both levels | every mode and corner | func slow setup +0.014 ns, fast hold +0.007 ns; across the partition boundary +0.030 and +0.018 ns | flat_timing_2 on top_route_14 (95b85e1) |
-| pie_pipe sign-off | SIGNOFF PASS | PASS, 28 checks | signoff_pipe_1 (2172bd0) |
-| pie_top sign-off | SIGNOFF PASS | FAIL: 26 checks pass; ir (VSS), electrical (two slews) and mutants fail, all listed in `signoff/pending` | signoff_top_3 (95b85e1) |
-| full-load power | measured by sign-off | 222.0 mW at the typical corner, each partition with its own run (estimate: SRAMs at the figures of the specification) | signoff_top_3 (95b85e1) |
-| partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed | pipe_route_5 (2172bd0) |
-| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels on top_route_14 (95b85e1) |
-| SLVT share of cells | at most 32% | 2.44% (pie_pipe 1.6%, pie_top 5.3%) | check-cells on the final netlists (95b85e1) |
-| idle standard-cell power | at most 15% of full load | 9.07% (11.6 of 128.0 mW of standard cells, typical corner) | check-power on the final netlists with extracted wires (be8111c) |
-| two-pipe standard-cell power | at most 35% of full load | 31.67% (40.5 of 128.0 mW) | check-power (be8111c) |
-| flops behind a clock gate | at least 90% | 91.9% over the chip (pie_pipe 99.9%, pie_top alone 50.8%) | check-cells (95b85e1) |
-| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram (95b85e1) |
-| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17% VDD and 0.16% VSS; pie_top VDD 1.64%, VSS 2.23% (over its 1.9% share); both levels summed at 1.25 x: VDD 2.26%, VSS 2.98% | signoff_pipe_1; signoff_top_3; check-ir (fails on the share) |
-| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run (95b85e1) |
-| guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | signoff_pipe_1 (2172bd0) |
-| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502.27) | bench full_load run (95b85e1) |
-| cells | about 217,000 with 18 SRAMs | 8 x 25,360 routed pie_pipe + 61,608 routed pie_top = 264,488 | pipe_route_5, top_route_14 |
-| coverage | sign-off coverage check | pass at both levels | signoff_pipe_1, signoff_top_3 |
-| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20; pie_top 25/30 (83.3%, listed in pending: one survivor cannot be seen at any port, two change power only) and 19/20 | CI function checks (95b85e1) |
-| scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,609 flops with the partitions | check-scan-pipe, check-scan-top (95b85e1) |
-| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels: pie_pipe 5,123 cycles to done, pie_top 61,032 cycles with every word of all 18 SRAMs zero after each BIST; a stuck SRAM data bit fails both | check-bist-pipe, check-bist-top (95b85e1) |
-| four-state reset check | no control output unknown after reset | every control output known in 2,000 cycles after reset, on the RTL and on the final netlists | check-xcheck, check-xcheck-netlist (95b85e1) |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns, hold +0.012 ns; pie_top setup +0.011 ns, hold -0.00038 ns at the fast corner on one endpoint (in `signoff/pending`), +0.003 ns on the next | signoff_pipe_2 (682bd3c); signoff_top_11 (6ade70e) |
+| flat timing across both levels | every mode and corner | func slow setup +0.019 ns, fast hold +0.010 ns; across the partition boundary +0.048 ns setup and +0.025 ns hold; shift mode setup +0.212 ns, hold +0.010 ns | flat-timing on top_route_23 (6ade70e) |
+| pie_pipe sign-off | SIGNOFF PASS | PASS, 28 checks | signoff_pipe_2 (682bd3c) |
+| pie_top sign-off | SIGNOFF PASS | not passed: slack (one hold endpoint, -0.38 ps) and mutants (25 of 30) stay open in `signoff/pending`; IR, electrical, clocks, crossings, equivalence, LVS, gate-level simulation, coverage and the rest pass | signoff_top_11 (6ade70e) |
+| full-load power | measured by sign-off | about 220 mW at the typical corner for the chip, each partition with its own run (estimate: SRAMs at the figures of the specification) | signoff_top_11 (6ade70e) |
+| partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed | pipe_route_5 |
+| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels on top_route_23 (6ade70e) |
+| SLVT share of cells | at most 32% | 2.43% (pie_pipe 1.6%) | check-cells on the final netlists (6ade70e) |
+| idle standard-cell power | at most 15% of full load | 9.07% (11.6 of 128.0 mW of standard cells, typical corner) on the netlists of top_route_14 | check-power (be8111c); not yet run on top_route_23 |
+| two-pipe standard-cell power | at most 35% of full load | 31.67% (40.5 of 128.0 mW) on the netlists of top_route_14 | check-power (be8111c); not yet run on top_route_23 |
+| flops behind a clock gate | at least 90% | 91.92% over the chip (pie_pipe 99.9%, pie_top alone 51%) | check-cells (6ade70e) |
+| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram (6ade70e) |
+| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17%; pie_top VDD 1.59%, VSS 1.45% at full load (1.99% and 1.82% at 1.25 x); both levels summed at 1.25 x: VDD 2.20%, VSS 2.01% | signoff_pipe_2; signoff_top_11; check-ir |
+| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run in signoff_top_11 (6ade70e) |
+| guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | signoff_pipe_2 (682bd3c) |
+| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502.27) | bench full_load run in signoff_top_11 (6ade70e) |
+| cells | about 217,000 with 18 SRAMs | 8 x 25,360 routed pie_pipe + 57,083 routed pie_top = 259,963 (the plan gives them by origin) | pipe_route_5, top_route_23 |
+| coverage | sign-off coverage check | pass at both levels | signoff_pipe_2, signoff_top_11 |
+| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20; pie_top 25/30 (83.3%, listed in pending: the five survivors change no output that a test can see) and 19/20 | signoff_pipe_2, signoff_top_11 |
+| scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,609 flops with the partitions | check-scan-pipe, check-scan-top (6ade70e) |
+| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST; a stuck data bit and a stuck address bit of an SRAM each fail it | check-bist-pipe, check-bist-top (6ade70e) |
+| four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the RTL and on the final netlists | check-xcheck, check-xcheck-netlist (6ade70e) |
 
-The cell count is 22% over the plan's estimate: the partition holds 5,914 flip-flops
-against the plan's 4,650, and the top's routed count includes about 10,000 hold cells and
-the buffers of its long stream wires. The top alone has 51% of its flip-flops behind a
-clock gate, since the output slices' data registers and the error counters have none.
-
-Figures on paths, power or IR drop that touch the SRAMs rest on the fakeram views, which
-have typical timing only, and are estimates. The IR drop is measured at full-load power
-with the bumps fed as 16 um pads.
+The top alone has 51% of its flip-flops behind a clock gate, since the output slices' data
+registers and the error counters have none. Figures on paths, power or IR drop that touch
+the SRAMs rest on the fakeram views, which have typical timing only, and are estimates.
+The IR drop is measured at full-load power with the bumps fed as 16 um pads. Maps of the
+drop of each rail at each level, at 1.25 times full-load power, are in `doc/images`
+(`ir_pie_top_VSS.png` and the like).
 
 ## Layout of the repository
 
@@ -94,16 +95,38 @@ coverage and mutant checks at both levels, takes the partition through global pl
 with checks for unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies, proves that netlist equal to the RTL, runs the early sign-off on both
 levels and holds the placed partition to the floorplan and scan targets. A trial on a clean
-checkout took about 25 minutes at 4 threads a level.
+checkout (commit 682bd3c) passed 10 of 10 steps in 23.5 minutes at 3 threads a level, on a
+machine shared with a whole sign-off run and the layout checks; the two levels' function
+checks, side by side, take 11 of those minutes.
 
 `make signoff` builds both levels from the checkout to GDS, writes the hand-off views
 (`make handoff`: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC of each level),
 runs the sign-off command on each level and then the project's own checks (`make checks`):
 scan flush, four-state reset check, BIST and flat timing on the final netlists, SLVT share
-and gated flops, channels, SRAM enables, workload power and the IR budget. `make
+and gated flops, channels, SRAM enables, workload power by level with the SRAMs apart, the
+IR budget and the IR maps. `make
 checks-bad` shows each of those checks failing on a bad input. Other targets:
 `make synth-pipe`, `make synth-top`, `make place-pipe`, `make route-pipe`, `make gds-pipe`,
 `make views`, `make place-top`, `make gds-top`, `make top-views`, `make sim`,
 `make eq-pipe`, `make pictures`. `build/` may be a link to a folder elsewhere. The layouts
 in the table were built at 8 threads (`NUM_CORES=8`), and a run repeats exactly at the same
 count.
+
+## Hand-off views
+
+`make handoff` writes the views of each level into `build/handoff/pie_top/` and
+`build/handoff/pie_pipe/`. The routed databases stay in `build/LEVEL/place/6_final.odb`,
+with `6_final.def` beside each.
+
+| view | files |
+|---|---|
+| GDS | `pie_top.gds` with the partitions' layout merged, `pie_pipe.gds` |
+| LEF | `pie_top.lef` with its VDD and VSS bump pins on M9, `pie_pipe.lef` |
+| Liberty | `LEVEL_slow.lib`, `LEVEL_fast.lib`, `LEVEL_typical.lib`, each written in a session of its own |
+| netlist | `LEVEL.v`, with the scan chains stitched |
+| SPEF | `LEVEL.spef`, the final layout's extracted wires |
+| SDC | `LEVEL_func.sdc` and `LEVEL_shift.sdc` with `LEVEL_ports.sdc` and `pie_drive.sdc`, and the flow's and the views' variants |
+
+The integration document (Phalarope-PIE integration) gives the pin map, clocks and resets,
+bump sites and currents, scan and BIST, the views and the known limits.
+
