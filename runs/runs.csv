@@ -50,3 +50,4 @@ signoff_pipe_2,2026-12-20,682bd3c,pie_pipe,signoff,0.058,0.000,0.012,,0,4209.3,5
 signoff_top_9,2026-12-20,167ca13,pie_top,signoff,,,-0.001,,,7609.3,,55187,whole run on top_route_21 stopped after 25 checks: hold at the fast corner -0.001 ns on two port paths (trn_rx2_tdata[14]); power and ir could not run without the partition's report
 signoff_top_10,2026-12-20,682bd3c,pie_top,signoff,,,-0.002,,,7716.2,,57028,whole run on top_route_22 stopped after 20 checks (all others pass): hold at the fast corner -0.0015 ns on three port paths that the flow read above 10 ps
 top_route_23,2026-12-20,6ade70e,pie_top,6_final,0.018,0.000,0.010,,0,7719.4,,57083,one more hold buffer on each register input under 20 ps of hold after routing (55); the layout of signoff_top_11
+signoff_top_11,2026-12-21,6ade70e,pie_top,signoff,0.011,0.000,-0.0004,,0,7719.4,,57083,whole sign-off run on top_route_23 (59 min): SIGNOFF FAIL with 27 passed; IR VDD 1.59% VSS 1.45%; electrical 13 of 13; slack fails on one hold endpoint by 0.38 ps (now in pending); mutants open 25 of 30

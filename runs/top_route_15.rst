@@ -133,4 +133,8 @@ after routing kept 10 ps of hold margin again in ``top_route_22``, as up to
 endpoints. Only 189 register inputs read under 20 ps of hold in the flow at the fast
 corner, so the stage after routing now gives each register input under 20 ps, with 100 ps
 of setup to spare, one more hold buffer (an HB1xp67, about 18 ps at the fast corner):
-55 inputs in ``top_route_23``, whose whole sign-off run is ``signoff_top_11``.
+55 inputs in ``top_route_23``. Its whole sign-off run (``signoff_top_11``) still failed hold
+by 0.38 ps on one of the three endpoints, which got no buffer: the stage times the nets
+that it changes from estimates before they are routed again, and only the final
+extraction reads that input at 14.4 ps. An ECO stage on the final routed database, which
+reads the final extraction, is the next step.

@@ -17,7 +17,7 @@ back to back in the spine, and the stream pins at the mouths of the channels.
 
 **Status: not signed off.** `pie_pipe` gives SIGNOFF PASS (signoff_pipe_2). `pie_top` is
 routed to GDS at full size with the routed partition views, and its whole sign-off run
-(signoff_top_11) passes its checks but two: hold at the fast corner misses by 0.38 ps on one input-port path, which the flow reads 14 ps better than sign-off (an ECO stage on the final routed database is the next step), and the testbench's mutation score is 25 of 30 against 26. Its mutation score is 25 of 30 against 26: the five survivors
+(signoff_top_11) gives SIGNOFF FAIL with 27 checks passed: hold at the fast corner misses by 0.38 ps on one input-port path, which the flow reads 14 ps better than sign-off (listed in `signoff/pending` after the run; an ECO stage on the final routed database is the next step), and the testbench's mutation score is 25 of 30 against 26: the five survivors
 change no output that a test can see, as `signoff/pending` gives in full. The static IR
 drop and the output slews that the first full pass missed are fixed (run record
 top_route_15).
@@ -40,16 +40,16 @@ from pipe_route_5, with the sign-off runs and the project's checks named in each
 | core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns, hold +0.012 ns; pie_top setup +0.011 ns, hold -0.00038 ns at the fast corner on one endpoint (in `signoff/pending`), +0.003 ns on the next | signoff_pipe_2 (682bd3c); signoff_top_11 (6ade70e) |
 | flat timing across both levels | every mode and corner | func slow setup +0.019 ns, fast hold +0.010 ns; across the partition boundary +0.048 ns setup and +0.025 ns hold; shift mode setup +0.212 ns, hold +0.010 ns | flat-timing on top_route_23 (6ade70e) |
 | pie_pipe sign-off | SIGNOFF PASS | PASS, 28 checks | signoff_pipe_2 (682bd3c) |
-| pie_top sign-off | SIGNOFF PASS | not passed: slack (one hold endpoint, -0.38 ps) and mutants (25 of 30) stay open in `signoff/pending`; IR, electrical, clocks, crossings, equivalence, LVS, gate-level simulation, coverage and the rest pass | signoff_top_11 (6ade70e) |
-| full-load power | measured by sign-off | about 220 mW at the typical corner for the chip, each partition with its own run (estimate: SRAMs at the figures of the specification) | signoff_top_11 (6ade70e) |
+| pie_top sign-off | SIGNOFF PASS | FAIL, 27 checks pass (IR, electrical, clocks, crossings, equivalence, DRC, LVS, gate-level simulation, coverage among them); slack fails on one hold endpoint (-0.38 ps) and mutants stay open (25 of 30), both in `signoff/pending` | signoff_top_11 (6ade70e) |
+| full-load power | measured by sign-off | 220.1 mW at the typical corner for the chip, each partition with its own run (estimate: SRAMs at the figures of the specification) | signoff_top_11 (6ade70e) |
 | partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed | pipe_route_5 |
 | channels between partitions | at most 10 um | 8.64 um, no cells | check-channels on top_route_23 (6ade70e) |
 | SLVT share of cells | at most 32% | 2.43% (pie_pipe 1.6%) | check-cells on the final netlists (6ade70e) |
-| idle standard-cell power | at most 15% of full load | 9.07% (11.6 of 128.0 mW of standard cells, typical corner) on the netlists of top_route_14 | check-power (be8111c); not yet run on top_route_23 |
-| two-pipe standard-cell power | at most 35% of full load | 31.67% (40.5 of 128.0 mW) on the netlists of top_route_14 | check-power (be8111c); not yet run on top_route_23 |
+| idle standard-cell power | at most 15% of full load | 9.60% (12.1 of 125.9 mW of standard cells, typical corner) | check-power on the final netlists with extracted wires (6ade70e) |
+| two-pipe standard-cell power | at most 35% of full load | 31.79% (40.0 of 125.9 mW) | check-power (6ade70e) |
 | flops behind a clock gate | at least 90% | 91.92% over the chip (pie_pipe 99.9%, pie_top alone 51%) | check-cells (6ade70e) |
 | SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram (6ade70e) |
-| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17%; pie_top VDD 1.59%, VSS 1.45% at full load (1.99% and 1.82% at 1.25 x); both levels summed at 1.25 x: VDD 2.20%, VSS 2.01% | signoff_pipe_2; signoff_top_11; check-ir |
+| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17%; pie_top VDD 1.59%, VSS 1.45% at full load (1.99% and 1.82% at 1.25 x); both levels summed at 1.25 x: 2.21% on the worse rail | signoff_pipe_2; signoff_top_11; check-ir |
 | descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run in signoff_top_11 (6ade70e) |
 | guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | signoff_pipe_2 (682bd3c) |
 | payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502.27) | bench full_load run in signoff_top_11 (6ade70e) |
