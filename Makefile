@@ -92,7 +92,10 @@ handoff: $(BUILD)/pie_pipe/final/pie_pipe.spef $(BUILD)/pie_pipe/views/pie_pipe.
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's checks
 .PHONY: signoff
+# Every level is judged and checked even when one fails; the target fails if any did.
 signoff: handoff
-	signoff run signoff/pie_pipe.toml -j 8
-	signoff run signoff/pie_top.toml -j 8
-	$(MAKE) checks
+	status=0; \
+	signoff run signoff/pie_pipe.toml -j 8 --record || status=1; \
+	signoff run signoff/pie_top.toml -j 8 --record || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

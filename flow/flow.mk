@@ -5,7 +5,7 @@ PNR_EXE ?= $(OPENROAD_EXE)
 PICTURE_EXE ?= openroad
 IMAGE_CONVERT ?= convert
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 ifeq ($(strip $(PNR_EXE)),)
 $(error no place-and-route executable: set PNR_EXE or OPENROAD_EXE)
 endif

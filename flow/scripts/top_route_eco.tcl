@@ -76,3 +76,31 @@ set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
+
+# The inputs timed above sat on nets that were changed and timed from estimates. Once the
+# routes are final and extracted, every register input still under ROUTED_HOLD_CHECK of
+# hold, with setup to spare, gets one more hold buffer, and the nets that it touches are
+# routed again (on top_route_23 one input read +14.4 ps here and -0.38 ps at sign-off).
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_check.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_check.spef
+set late_pins {}
+foreach pin [get_pins -hierarchical */D] {
+  set hold [get_property $pin slack_min]
+  if {$hold < $::env(ROUTED_HOLD_CHECK) && [get_property $pin slack_max] > $::env(ROUTED_HOLD_SETUP_SPARE)} {
+    utl::info FLW 983 [format "%s: hold %.1f ps on the routed wires, one more hold buffer" [get_full_name $pin] $hold]
+    lappend late_pins $pin
+  }
+}
+utl::info FLW 984 "[llength $late_pins] register inputs get a hold buffer on the routed wires"
+if {[llength $late_pins] > 0} {
+  global_route -start_incremental
+  unset_dont_use $hold_cells
+  foreach pin $late_pins {
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name hold_routed_ -net_name hold_routed_
+  }
+  set_dont_use $hold_cells
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
