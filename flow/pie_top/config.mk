@@ -62,6 +62,13 @@ export ROUTED_HOLD_MARGIN = 10
 # and register inputs under 20 ps here, with 100 ps of setup, get one more hold buffer
 export ROUTED_HOLD_CHECK = 20
 export ROUTED_HOLD_SETUP_SPARE = 100
+# once routed, the layout is extracted by OpenROAD's extractor, as at sign-off, and timed at
+# the fast corner alone; register inputs under this hold get one more hold buffer
+export EXTRACT_EXE ?= openroad
+export EXTRACT_SCRIPT = $(FLOW_SCRIPTS)/extract_routed.tcl
+export HOLD_CHECK_SCRIPT = $(FLOW_SCRIPTS)/hold_check_routed.tcl
+export ROUTED_HOLD_CORNER = fast
+export ROUTED_HOLD_FINAL_CHECK = 10
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export TNS_END_PERCENT = 100
 

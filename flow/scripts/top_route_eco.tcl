@@ -77,21 +77,39 @@ detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
 
-# The inputs timed above sat on nets that were changed and timed from estimates. Once the
-# routes are final and extracted, every register input still under ROUTED_HOLD_CHECK of
-# hold, with setup to spare, gets one more hold buffer, and the nets that it touches are
-# routed again (on top_route_23 one input read +14.4 ps here and -0.38 ps at sign-off).
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_check.spef
-read_spef $::env(RESULTS_DIR)/5_2_route_check.spef
+# The inputs timed above sat on nets that were changed and timed from estimates, against
+# port budgets from the register of mean clock arrival when the tree was built, and this
+# tool's own extraction read a port path's hold 15 ps better than sign-off's extractor
+# (+14.7 against -0.38 ps on top_route_23). The routed layout is therefore extracted by
+# that extractor and timed in a session of its own at the fast corner, and every register
+# input under ROUTED_HOLD_FINAL_CHECK of hold there, with setup to spare here, gets one
+# more hold buffer.
+set check_odb $::env(RESULTS_DIR)/5_2_route_check.odb
+set check_def $::env(RESULTS_DIR)/5_2_route_check.def
+set check_spef $::env(RESULTS_DIR)/5_2_route_check.spef
+set check_pins $::env(RESULTS_DIR)/5_2_route_check.pins
+write_db $check_odb
+write_def $check_def
+exec env EXTRACT_DEF=$check_def EXTRACT_SPEF=$check_spef $::env(EXTRACT_EXE) -no_splash -no_init \
+  -threads $::env(NUM_CORES) -exit $::env(EXTRACT_SCRIPT) > $::env(LOG_DIR)/5_2_route_extract.log 2>@1
+exec env CORNERS=$::env(ROUTED_HOLD_CORNER) CHECK_ODB=$check_odb CHECK_SPEF=$check_spef CHECK_PINS=$check_pins \
+  $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit $::env(HOLD_CHECK_SCRIPT) \
+  > $::env(LOG_DIR)/5_2_route_hold_check.log 2>@1
+
 set late_pins {}
-foreach pin [get_pins -hierarchical */D] {
-  set hold [get_property $pin slack_min]
-  if {$hold < $::env(ROUTED_HOLD_CHECK) && [get_property $pin slack_max] > $::env(ROUTED_HOLD_SETUP_SPARE)} {
-    utl::info FLW 983 [format "%s: hold %.1f ps on the routed wires, one more hold buffer" [get_full_name $pin] $hold]
+set file [open $check_pins]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name hold
+  set pin [get_pins $name]
+  if {[get_property $pin slack_max] > $::env(ROUTED_HOLD_SETUP_SPARE)} {
+    utl::info FLW 983 [format "%s: hold %.1f ps on the routed wires, one more hold buffer" $name $hold]
     lappend late_pins $pin
   }
 }
+close $file
 utl::info FLW 984 "[llength $late_pins] register inputs get a hold buffer on the routed wires"
 if {[llength $late_pins] > 0} {
   global_route -start_incremental
