@@ -49,7 +49,12 @@ partition, ``fakeram_256x128`` at the top).
 
 Port budgets count from the mean clock arrival at the level's registers. Before the
 clock tree is built that is the ideal clock, and after it the register whose latency
-lies nearest the mean is named as reference pin.
+lies nearest the mean is named as reference pin. The flow's stages keep the register
+found when the tree was built, while sign-off finds it again on the extracted wires, so
+the top's last hold check after routing reads the constraints again in a session of its
+own. Input hold at the top is tightest where a slice's clock leaf is late, because the
+reference register's early arrival and the slice register's late arrival are both
+derated and share no common path credit.
 
 Top ports
 ---------
