@@ -846,7 +846,7 @@ Cells
 
 The plan estimated 25,000 placed cells per partition and 17,000 at the top, about 217,000
 for the chip, with locked ceilings at twice these. The measured counts of the final layouts
-(``pipe_route_5`` and ``top_route_23``, counted by ``scripts/cell_count.py`` from each
+(``pipe_route_5`` and ``top_route_24``, counted by ``scripts/cell_count.py`` from each
 stage's DEF, with fill cells and macros left out) are below. The sign-off command's cell
 count is the synthesized logic, and its placed count leaves out the physical cells.
 
@@ -856,16 +856,16 @@ cells                             pie_pipe            pie_top
 origin                            placed    routed    placed    routed
 ================================= ========= ========= ========= =========
 synthesized logic                 19,977    19,948    31,021    31,018
-hold cells                        0         2,842     29        9,254
+hold cells                        0         2,842     29        9,303
 clock tree                        0         979       0         1,381
 port buffers                      473       473       3,082     2,787
 repair buffers and rebuilt logic  1,104     1,118     13,755    12,643
-placed cells                      21,554    25,360    47,887    57,083
+placed cells                      21,554    25,360    47,887    57,132
 taps and end caps                 1,540     1,540     15,937    15,937
 ================================= ========= ========= ========= =========
 
 Synthesis gives 20,263 cells for the partition and 31,298 for the top. The chip holds
-8 x 25,360 + 57,083 = 259,963 placed cells and 18 SRAMs, 20% over the estimate, for three
+8 x 25,360 + 57,132 = 260,012 placed cells and 18 SRAMs, 20% over the estimate, for three
 reasons:
 
 - The partition holds 5,914 flip-flops against the 4,650 of the first count, 2,882 of them
@@ -876,7 +876,7 @@ reasons:
   and the slices' entry multiplexers take about 7,700 AO and NOR cells.
 - The top's stream wires cross the channels and the spine, 55 to 110 um each, and take
   12,643 repair buffers and 2,787 port buffers. The input ports' hold budget, with the
-  registers' clock half a nanosecond into the tree, takes most of the 9,254 hold cells.
+  registers' clock half a nanosecond into the tree, takes most of the 9,303 hold cells.
 
 Neither level is padded or cut to meet the estimate. The synthesized logic of each level
 stays under its ceiling.
