@@ -51,3 +51,6 @@ signoff_top_9,2026-12-20,167ca13,pie_top,signoff,,,-0.001,,,7609.3,,55187,whole 
 signoff_top_10,2026-12-20,682bd3c,pie_top,signoff,,,-0.002,,,7716.2,,57028,whole run on top_route_22 stopped after 20 checks (all others pass): hold at the fast corner -0.0015 ns on three port paths that the flow read above 10 ps
 top_route_23,2026-12-20,6ade70e,pie_top,6_final,0.018,0.000,0.010,,0,7719.4,,57083,one more hold buffer on each register input under 20 ps of hold after routing (55); the layout of signoff_top_11
 signoff_top_11,2026-12-21,6ade70e,pie_top,signoff,0.011,0.000,-0.0004,,0,7719.4,,57083,whole sign-off run on top_route_23 (59 min): SIGNOFF FAIL with 27 passed; IR VDD 1.59% VSS 1.45%; electrical 13 of 13; slack fails on one hold endpoint by 0.38 ps (now in pending); mutants open 25 of 30
+top_route_24,2026-12-21,79ebf86,pie_top,6_final,0.019,0.000,0.010,,0,7722.3,,57132,the release build's top: after routing the layout is extracted as at sign-off and timed alone at the fast corner; 49 slice inputs under 10 ps got a hold buffer; signoff --only slack: setup +0.0099 ns hold +0.0017 ns
+release_1_0_pipe,2026-12-21,79ebf86,pie_pipe,signoff,0.058,0.000,0.012,,0,4209.3,59.2,25360,release run on a clean checkout: the partition's layout equals pipe_route_5 figure for figure; whole sign-off run (23 min at -j 8): SIGNOFF PASS with 28 checks
+release_1_0_top,2026-12-21,39647e7,pie_top,signoff,0.010,0.000,0.0017,,0,7722.3,,57132,release run on top_route_24 (76 min at -j 8 beside a CI trial): SIGNOFF OPEN with 28 passed; open: mutants 25 of 30 (pending); IR VDD 1.59% VSS 1.45%

@@ -19,16 +19,16 @@ pie_top,bench_descriptor_cycles,7
 pie_top,bench_min_direction_gbps,494.66
 pie_top,bench_steady_end_ns,5164
 pie_top,bench_steady_start_ns,1164
-pie_top,cell_area_um2,7719.42
+pie_top,cell_area_um2,7722.28
 pie_top,core_area_um2,126061
 pie_top,die_area_um2,126095
 pie_top,excepted_endpoints,9866
 pie_top,exceptions,12
-pie_top,hold_slack_ns,-0.00038
+pie_top,hold_slack_ns,0.001708
 pie_top,max_delays_ns,6
 pie_top,period_ns,1
-pie_top,power_mw,220.076
-pie_top,setup_slack_ns,0.010754
+pie_top,power_mw,220.096
+pie_top,setup_slack_ns,0.009881
 pie_top,synth_cells,31298
 pie_top,timed_endpoints,46562
-pie_top,wire_length_um,809074
+pie_top,wire_length_um,809655

@@ -6,15 +6,15 @@ pie_top hold after routing, top_route_24
 report read at +14.4 ps. The gap was traced on that layout by timing the one endpoint
 with each input of the sign-off run swapped in turn, all at the fast corner:
 
-=============================================== ================= ===============
-extraction, constraints, corners loaded          reference register hold (ps)
-=============================================== ================= ===============
-flow's extraction, constraints read again, fast  fan-out register  +14.7
-sign-off's extraction (same file), same, fast    fan-out register  -1.1
-sign-off's extraction, same, slow and fast       slice register    -0.5
-sign-off's extraction, stage constraints, both   found at the tree +8.6
-sign-off run itself                              counter register  -0.38
-=============================================== ================= ===============
+=============================================== ================== =========
+extraction, constraints, corners loaded         reference register hold (ps)
+=============================================== ================== =========
+flow's extraction, constraints read again, fast fan-out register   +14.7
+sign-off's extraction (same file), same, fast   fan-out register   -1.1
+sign-off's extraction, same, slow and fast      slice register     -0.5
+sign-off's extraction, stage constraints, both  found at the tree  +8.6
+sign-off run itself                             counter register   -0.38
+=============================================== ================== =========
 
 Two causes add up.
 
