@@ -11,16 +11,17 @@ the descriptor fan-out, the port register slices, the error counters, BIST contr
 
 ![pie_top after placement](doc/images/pie_top_placed.png)
 
-The picture is the top after placement (run top_route_23): the receive partitions in the
+The picture is the top after placement (release 1.0): the receive partitions in the
 west column, the transmit partitions mirrored in the east column, the two key-table SRAMs
 back to back in the spine, and the stream pins at the mouths of the channels.
 
-**Status: not signed off.** `pie_pipe` gives SIGNOFF PASS (signoff_pipe_2). `pie_top` is
-routed to GDS at full size with the routed partition views, and its whole sign-off run
-(signoff_top_11) gives SIGNOFF FAIL with 27 checks passed: hold at the fast corner misses by 0.38 ps on one input-port path, which the flow reads 14 ps better than sign-off (listed in `signoff/pending` after the run; an ECO stage on the final routed database is the next step), and the testbench's mutation score is 25 of 30 against 26: the five survivors
-change no output that a test can see, as `signoff/pending` gives in full. The static IR
-drop and the output slews that the first full pass missed are fixed (run record
-top_route_15).
+**Release 1.0: commit 39647e7, not signed off.** The release was built and judged from a
+clean checkout by `make signoff` and `make handoff` (run record release_1_0). `pie_pipe`
+gives SIGNOFF PASS with 28 checks. `pie_top` gives SIGNOFF OPEN: 28 checks pass, slack,
+IR drop, electrical, clocks, DRC and LVS among them, and the one open check is the mutation
+score of the testbench at the top, 25 of 30 against 26. The five survivors change no output
+that a test can see, as `signoff/pending` gives in full. Every project check passes. The
+commits after 39647e7 add only the release's records and documents.
 
 ## RTL freeze
 
@@ -32,40 +33,69 @@ later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of `pie_top` come from its layout top_route_23 (commit 6ade70e) and of `pie_pipe`
-from pipe_route_5, with the sign-off runs and the project's checks named in each row.
+Every figure comes from the release run release_1_0 (commit 39647e7, a clean checkout,
+`make signoff`): the layouts `pie_pipe` (equal to pipe_route_5) and `pie_top`
+(top_route_24), their sign-off runs and the project's checks on their final netlists.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns, hold +0.012 ns; pie_top setup +0.011 ns, hold -0.00038 ns at the fast corner on one endpoint (in `signoff/pending`), +0.003 ns on the next | signoff_pipe_2 (682bd3c); signoff_top_11 (6ade70e) |
-| flat timing across both levels | every mode and corner | func slow setup +0.019 ns, fast hold +0.010 ns; across the partition boundary +0.048 ns setup and +0.025 ns hold; shift mode setup +0.212 ns, hold +0.010 ns | flat-timing on top_route_23 (6ade70e) |
-| pie_pipe sign-off | SIGNOFF PASS | PASS, 28 checks | signoff_pipe_2 (682bd3c) |
-| pie_top sign-off | SIGNOFF PASS | FAIL, 27 checks pass (IR, electrical, clocks, crossings, equivalence, DRC, LVS, gate-level simulation, coverage among them); slack fails on one hold endpoint (-0.38 ps) and mutants stay open (25 of 30), both in `signoff/pending` | signoff_top_11 (6ade70e) |
-| full-load power | measured by sign-off | 220.1 mW at the typical corner for the chip, each partition with its own run (estimate: SRAMs at the figures of the specification) | signoff_top_11 (6ade70e) |
-| partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed | pipe_route_5 |
-| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels on top_route_23 (6ade70e) |
-| SLVT share of cells | at most 32% | 2.43% (pie_pipe 1.6%) | check-cells on the final netlists (6ade70e) |
-| idle standard-cell power | at most 15% of full load | 9.60% (12.1 of 125.9 mW of standard cells, typical corner) | check-power on the final netlists with extracted wires (6ade70e) |
-| two-pipe standard-cell power | at most 35% of full load | 31.79% (40.0 of 125.9 mW) | check-power (6ade70e) |
-| flops behind a clock gate | at least 90% | 91.92% over the chip (pie_pipe 99.9%, pie_top alone 51%) | check-cells (6ade70e) |
-| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram (6ade70e) |
-| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17%; pie_top VDD 1.59%, VSS 1.45% at full load (1.99% and 1.82% at 1.25 x); both levels summed at 1.25 x: 2.21% on the worse rail | signoff_pipe_2; signoff_top_11; check-ir |
-| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run in signoff_top_11 (6ade70e) |
-| guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | signoff_pipe_2 (682bd3c) |
-| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502.27) | bench full_load run in signoff_top_11 (6ade70e) |
-| cells | about 217,000 with 18 SRAMs | 8 x 25,360 routed pie_pipe + 57,083 routed pie_top = 259,963 (the plan gives them by origin) | pipe_route_5, top_route_23 |
-| coverage | sign-off coverage check | pass at both levels | signoff_pipe_2, signoff_top_11 |
-| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20; pie_top 25/30 (83.3%, listed in pending: the five survivors change no output that a test can see) and 19/20 | signoff_pipe_2, signoff_top_11 |
-| scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,609 flops with the partitions | check-scan-pipe, check-scan-top (6ade70e) |
-| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST; a stuck data bit and a stuck address bit of an SRAM each fail it | check-bist-pipe, check-bist-top (6ade70e) |
-| four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the RTL and on the final netlists | check-xcheck, check-xcheck-netlist (6ade70e) |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns, hold +0.012 ns; pie_top setup +0.010 ns, hold +0.0017 ns at the fast corner | sign-off runs of release_1_0 (39647e7) |
+| flat timing across both levels | every mode and corner | func slow setup +0.017 ns, fast hold +0.010 ns; across the partition boundary +0.043 ns setup and +0.025 ns hold; shift mode setup +0.212 ns, hold +0.010 ns (on the flow's own extraction, which reads port-path hold up to 15 ps better than sign-off's) | flat-timing in release_1_0 (39647e7) |
+| pie_pipe sign-off | SIGNOFF PASS | PASS, 28 checks | release_1_0 (39647e7) |
+| pie_top sign-off | SIGNOFF PASS | OPEN, 28 checks pass (slack, IR, electrical, clocks, crossings, equivalence, DRC, LVS, gate-level simulation, coverage among them); mutants open (25 of 30), in `signoff/pending` | release_1_0 (39647e7) |
+| full-load power | measured by sign-off | 220.1 mW at the typical corner for the chip, each partition with its own run (estimate: SRAMs at the figures of the specification) | release_1_0 (39647e7) |
+| partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed | pipe_route_5, check-channels in release_1_0 (39647e7) |
+| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels in release_1_0 (39647e7) |
+| SLVT share of cells | at most 32% | 2.43% (pie_pipe 1.6%, pie_top 5.5%) | check-cells in release_1_0 (39647e7) |
+| idle standard-cell power | at most 15% of full load | 9.60% (12.1 of 125.9 mW of standard cells, typical corner) | check-power with extracted wires in release_1_0 (39647e7) |
+| two-pipe standard-cell power | at most 35% of full load | 31.79% (40.0 of 125.9 mW) | check-power in release_1_0 (39647e7) |
+| flops behind a clock gate | at least 90% | 91.92% over the chip (pie_pipe 99.9%, pie_top alone 50.8%) | check-cells in release_1_0 (39647e7) |
+| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram in release_1_0 (39647e7) |
+| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17%; pie_top VDD 1.59%, VSS 1.45% at full load (1.99% and 1.82% at 1.25 x); both levels summed at 1.25 x: 2.21% on the worse rail | sign-off runs and check-ir in release_1_0 (39647e7) |
+| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run in release_1_0 (39647e7) |
+| guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | pie_pipe sign-off run in release_1_0 (39647e7) |
+| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502.27) | bench full_load run in release_1_0 (39647e7) |
+| cells | about 217,000 with 18 SRAMs | 8 x 25,360 routed pie_pipe + 57,132 routed pie_top = 260,012 (the plan gives them by origin) | release_1_0 (39647e7) |
+| coverage | sign-off coverage check | pie_pipe 99.8% of lines, 99.7% of branches; pie_top 99.8% of both | release_1_0 (39647e7) |
+| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20; pie_top 25/30 (83.3%, listed in pending: the five survivors change no output that a test can see) and 19/20 | release_1_0 (39647e7) |
+| scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,609 flops with the partitions | check-scan-pipe, check-scan-top in release_1_0 (39647e7) |
+| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_0 (39647e7); a stuck data bit and a stuck address bit each fail it in `make checks-bad` (not part of the release run) |
+| four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the RTL and on the final netlists | check-xcheck, check-xcheck-netlist in release_1_0 (39647e7) |
 
-The top alone has 51% of its flip-flops behind a clock gate, since the output slices' data
+The top alone has 50.8% of its flip-flops behind a clock gate, since the output slices' data
 registers and the error counters have none. Figures on paths, power or IR drop that touch
 the SRAMs rest on the fakeram views, which have typical timing only, and are estimates.
 The IR drop is measured at full-load power with the bumps fed as 16 um pads. Maps of the
 drop of each rail at each level, at 1.25 times full-load power, are in `doc/images`
 (`ir_pie_top_VSS.png` and the like).
+
+## Release 1.0
+
+Release 1.0 is commit 39647e7. Its run (run record release_1_0) took 3 hours 7 minutes
+on this machine: 12 minutes for synthesis, both layouts and their views, 23 for the
+partition's sign-off run, 77 for the top's and 75 for the project's checks.
+
+Closed in this release:
+
+- `pie_pipe` signed off (SIGNOFF PASS), and every target of the specification met on the
+  final netlists of both levels, as the table gives.
+- At the top, setup and hold in both modes at every corner, IR drop, slews and loads,
+  clocks, crossings, equivalence, DRC, LVS, gate-level simulation and coverage pass at
+  sign-off. The hold miss of the previous layout is closed by a check after routing that
+  extracts and times the layout as sign-off does (run record top_route_24).
+- The hand-off views of both levels, the integration notes, and the power, IR, scan,
+  BIST, four-state and flat-timing reports.
+
+Open:
+
+- `pie_top` is not signed off. The testbench's mutation score at the top is 25 of 30
+  against 26. The bench was extended for the survivors (core and APB resets in the middle
+  of a BIST, a second BIST that must leave every word zero) without catching one more, and
+  `signoff/pending` gives each survivor's reason.
+- The ingress unit's clock gate of an enabled pipe stays open while the pipe is idle
+  (`signoff/pending`, row ingress_gate). The RTL is frozen and was not changed. The idle
+  workload keeps the root gates closed, so its power figure is not affected.
+- Figures that rest on the typical-only SRAM views are estimates.
 
 ## Layout of the repository
 
@@ -95,22 +125,23 @@ coverage and mutant checks at both levels, takes the partition through global pl
 with checks for unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies, proves that netlist equal to the RTL, runs the early sign-off on both
 levels and holds the placed partition to the floorplan and scan targets. A trial on a clean
-checkout (commit 682bd3c) passed 10 of 10 steps in 23.5 minutes at 3 threads a level, on a
-machine shared with a whole sign-off run and the layout checks; the two levels' function
-checks, side by side, take 11 of those minutes.
+checkout (commit b0e88e2) passed 10 of 10 steps in 26 minutes at 3 threads a level
+(`CI_THREADS=3`), on a machine shared with the top's whole sign-off run. The two levels'
+function checks, side by side, take 11 of those minutes.
 
 `make signoff` builds both levels from the checkout to GDS, writes the hand-off views
 (`make handoff`: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC of each level),
-runs the sign-off command on each level and then the project's own checks (`make checks`):
-scan flush, four-state reset check, BIST and flat timing on the final netlists, SLVT share
-and gated flops, channels, SRAM enables, workload power by level with the SRAMs apart, the
-IR budget and the IR maps. `make
+runs the sign-off command on each level, recording its figures in `runs/signoff.csv`, and
+then the project's own checks (`make checks`): scan flush, four-state reset check, BIST
+and flat timing on the final netlists, SLVT share and gated flops, channels, SRAM enables,
+workload power by level with the SRAMs apart, the IR budget and the IR maps. It fails at
+the end if any of these failed. `make
 checks-bad` shows each of those checks failing on a bad input. Other targets:
 `make synth-pipe`, `make synth-top`, `make place-pipe`, `make route-pipe`, `make gds-pipe`,
 `make views`, `make place-top`, `make gds-top`, `make top-views`, `make sim`,
-`make eq-pipe`, `make pictures`. `build/` may be a link to a folder elsewhere. The layouts
-in the table were built at 8 threads (`NUM_CORES=8`), and a run repeats exactly at the same
-count.
+`make eq-pipe`, `make pictures`. `build/` may be a link to a folder elsewhere. Layouts are
+built at 8 threads (`NUM_CORES=8`, the default), as those in the table were, and a run
+repeats exactly at the same count.
 
 ## Hand-off views
 
