@@ -150,7 +150,9 @@ check                       result
                             fast hold +0.010 ns: pass
 =========================== ==============================================================
 
-``make checks-bad``, in which each check must fail on its bad input, was not part of this
-run. The flat timing reads the flow's own extraction of each level, which gave the top's
+``make checks-bad``, in which each check must fail on its bad input and for the stated
+reason, was not part of this run. It was run on the release build right after it (04:58
+to 05:19) and passed. Among its cases, a stuck data bit and a stuck address bit of a
+context SRAM and a stuck address bit of a key copy each fail BIST. The flat timing reads the flow's own extraction of each level, which gave the top's
 port-path hold up to 15 ps better than sign-off's (run record ``top_route_24``), so its
 hold figures at the top's ports are the optimistic ones.

@@ -59,7 +59,7 @@ Every figure comes from the release run release_1_0 (commit 39647e7, a clean che
 | coverage | sign-off coverage check | pie_pipe 99.8% of lines, 99.7% of branches; pie_top 99.8% of both | release_1_0 (39647e7) |
 | mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20; pie_top 25/30 (83.3%, listed in pending: the five survivors change no output that a test can see) and 19/20 | release_1_0 (39647e7) |
 | scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,609 flops with the partitions | check-scan-pipe, check-scan-top in release_1_0 (39647e7) |
-| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_0 (39647e7); a stuck data bit and a stuck address bit each fail it in `make checks-bad` (not part of the release run) |
+| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_0 (39647e7); a stuck data bit and a stuck address bit each fail it in `make checks-bad`, run on the release build after the release run |
 | four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the RTL and on the final netlists | check-xcheck, check-xcheck-netlist in release_1_0 (39647e7) |
 
 The top alone has 50.8% of its flip-flops behind a clock gate, since the output slices' data
@@ -125,9 +125,9 @@ coverage and mutant checks at both levels, takes the partition through global pl
 with checks for unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies, proves that netlist equal to the RTL, runs the early sign-off on both
 levels and holds the placed partition to the floorplan and scan targets. A trial on a clean
-checkout (commit b0e88e2) passed 10 of 10 steps in 26 minutes at 3 threads a level
-(`CI_THREADS=3`), on a machine shared with the top's whole sign-off run. The two levels'
-function checks, side by side, take 11 of those minutes.
+checkout (commit 872872c) passed 10 of 10 steps in 20 minutes at 4 threads a level
+(`CI_THREADS=4`), on a machine shared with `make checks-bad`. The two levels' function
+checks, side by side, take 9 of those minutes.
 
 `make signoff` builds both levels from the checkout to GDS, writes the hand-off views
 (`make handoff`: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC of each level),
