@@ -241,6 +241,25 @@ $(PIPE_FINAL)/pie_pipe.spef: $(PIPE_FINAL)/pie_pipe.gds
 $(TOP_FINAL)/pie_top.spef: $(TOP_FINAL)/pie_top.gds
 	cp $(TOP_PLACE)/6_final.spef $@
 
+# each final layout extracted by the extractor that sign-off runs, for flat timing
+EXTRACT_EXE ?= openroad
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# extract_final DEF SPEF LEFS
+define extract_final
+TECH_LEF=$(PLATFORM_LEF)/asap7_tech_1x_201209.lef SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(3)" \
+	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
+	$(EXTRACT_EXE) -no_splash -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/scripts/extract_routed.tcl \
+	> $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+endef
+
+# the DEF is written with the GDS
+$(PIPE_FINAL)/pie_pipe_extracted.spef: $(PIPE_FINAL)/pie_pipe.gds $(FLOW_DIR)/scripts/extract_routed.tcl
+	$(call extract_final,$(PIPE_FINAL)/pie_pipe.def,$@,$(PLATFORM_LEF)/fakeram_256x64.lef)
+
+$(TOP_FINAL)/pie_top_extracted.spef: $(TOP_FINAL)/pie_top.gds $(PIPE_VIEWS)/pie_pipe.lef $(FLOW_DIR)/scripts/extract_routed.tcl
+	$(call extract_final,$(TOP_FINAL)/pie_top.def,$@,$(PLATFORM_LEF)/fakeram_256x128.lef $(abspath $(PIPE_VIEWS))/pie_pipe.lef)
+
 # the top's own views for the chip, one corner per run
 $(TOP_VIEWS)/pie_top.lef: $(TOP_PLACE)/6_final.odb $(FLOW_DIR)/scripts/top_views.tcl $(TOP_VIEWS_SDC)
 	! grep -q '^ *set_driving_cell' $(TOP_VIEWS_SDC)

@@ -180,12 +180,14 @@ check-ir-map-bad:
 	$(call bad_case,ir_map,python3 $(CHECK_SCRIPTS)/ir_map.py pie_pipe --vdd tests/cases/ir_voltage_missing_column.csv \
 	    --vss tests/cases/ir_voltage_missing_column.csv --out $(CHECK_DIR)/bad/ir_map,VDD: .* has the columns)
 
-# flat timing of both final netlists, every partition copy with its own parasitics
+# Flat timing of both final netlists, every partition copy with its own parasitics. The
+# layouts are extracted again as at sign-off, since the flow's own extraction reads the
+# top's port-path hold up to 15 ps better.
 FLAT_DIR := $(CHECK_DIR)/flat_timing
 FLAT_PIPE_NETLIST ?= $(BUILD)/pie_pipe/final/pie_pipe.v
-FLAT_PIPE_SPEF ?= $(BUILD)/pie_pipe/final/pie_pipe.spef
+FLAT_PIPE_SPEF ?= $(BUILD)/pie_pipe/final/pie_pipe_extracted.spef
 FLAT_TOP_NETLIST ?= $(BUILD)/pie_top/final/pie_top.v
-FLAT_TOP_SPEF ?= $(BUILD)/pie_top/final/pie_top.spef
+FLAT_TOP_SPEF ?= $(BUILD)/pie_top/final/pie_top_extracted.spef
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_PATHS ?= 5
 FLAT_TIME_LIMIT ?= 3600
@@ -220,13 +222,13 @@ $(FLAT_DIR)/%.summary:
 	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/pie_top_$(word 1,$(subst _, ,$*)).sdc,$(@D))
 
 # four sessions, two at a time
-flat-timing:
+flat-timing: $(FLAT_PIPE_SPEF) $(FLAT_TOP_SPEF)
 	rm -rf $(FLAT_DIR)
 	-$(MAKE) --no-print-directory -k -j 2 $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.summary)
 	@$(call flat_verdict,$(FLAT_DIR),$(FLAT_SESSIONS))
 
 # functional mode at the slow corner with 200 ps more setup uncertainty on the core clock
-flat-timing-bad:
+flat-timing-bad: $(FLAT_PIPE_SPEF) $(FLAT_TOP_SPEF)
 	rm -rf $(CHECK_DIR)/bad/flat_timing
 	$(call bad_case,flat_timing,$(call flat_session,func,slow,tests/cases/pie_top_func_tight.sdc,$(CHECK_DIR)/bad/flat_timing); \
 	    $(call flat_verdict,$(CHECK_DIR)/bad/flat_timing,func_slow),flat func slow: boundary_setup_ns -[0-9.]+ is negative)

@@ -52,13 +52,13 @@ foreach line [split $annotation \n] {
         continue
     }
     set driver [get_pins -quiet $name]
-    if {![llength $driver]} {
-        set driver [get_ports -quiet $name]
-    }
-    if {![llength $driver]} {
+    if {[llength $driver]} {
+        set net [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
         error "the parasitic annotation report names $name, which the netlist does not hold"
     }
-    set net [get_nets -quiet -of_objects $driver]
     if {[llength $net] && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
         lappend missing $name
     } else {
