@@ -156,3 +156,23 @@ to 05:19) and passed. Among its cases, a stuck data bit and a stuck address bit 
 context SRAM and a stuck address bit of a key copy each fail BIST. The flat timing reads the flow's own extraction of each level, which gave the top's
 port-path hold up to 15 ps better than sign-off's (run record ``top_route_24``), so its
 hold figures at the top's ports are the optimistic ones.
+
+After the release
+-----------------
+
+The flat timing was then changed to read both final layouts extracted as at sign-off (the
+SPEFs equal those of the sign-off runs line for line) and run again on the release build
+at commit 337b9cc (``flat_timing_3``). It passes, and its figures agree with the top's
+sign-off run:
+
+======= ======= ============== ============= ================ ===============
+mode    corner  setup (ns)     hold (ns)     boundary setup   boundary hold
+======= ======= ============== ============= ================ ===============
+func    slow    +0.010         +0.024        +0.066           +0.063
+func    fast    +0.208         +0.002        +0.513           +0.014
+shift   slow    +0.212         +0.019        +8.796           +0.063
+shift   fast    +0.321         +0.002        +9.243           +0.014
+======= ======= ============== ============= ================ ===============
+
+Its bad case (200 ps more setup uncertainty) still fails, at -0.134 ns across the boundary.
+

@@ -54,3 +54,4 @@ signoff_top_11,2026-12-21,6ade70e,pie_top,signoff,0.011,0.000,-0.0004,,0,7719.4,
 top_route_24,2026-12-21,79ebf86,pie_top,6_final,0.019,0.000,0.010,,0,7722.3,,57132,the release build's top: after routing the layout is extracted as at sign-off and timed alone at the fast corner; 49 slice inputs under 10 ps got a hold buffer; signoff --only slack: setup +0.0099 ns hold +0.0017 ns
 release_1_0_pipe,2026-12-21,79ebf86,pie_pipe,signoff,0.058,0.000,0.012,,0,4209.3,59.2,25360,release run on a clean checkout: the partition's layout equals pipe_route_5 figure for figure; whole sign-off run (23 min at -j 8): SIGNOFF PASS with 28 checks
 release_1_0_top,2026-12-21,39647e7,pie_top,signoff,0.010,0.000,0.0017,,0,7722.3,,57132,release run on top_route_24 (76 min at -j 8 beside a CI trial): SIGNOFF OPEN with 28 passed; open: mutants 25 of 30 (pending); IR VDD 1.59% VSS 1.45%
+flat_timing_3,2026-12-21,337b9cc,chip,flat,0.010,0.000,0.002,,,,,,flat timing of the release layouts with both extracted as at sign-off: func slow setup +0.010 ns and fast hold +0.002 ns; boundary +0.066 and +0.014 ns

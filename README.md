@@ -40,7 +40,7 @@ Every figure comes from the release run release_1_0 (commit 39647e7, a clean che
 | target | specification | result | run, commit |
 |---|---|---|---|
 | core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.058 ns, hold +0.012 ns; pie_top setup +0.010 ns, hold +0.0017 ns at the fast corner | sign-off runs of release_1_0 (39647e7) |
-| flat timing across both levels | every mode and corner | func slow setup +0.017 ns, fast hold +0.010 ns; across the partition boundary +0.043 ns setup and +0.025 ns hold; shift mode setup +0.212 ns, hold +0.010 ns (on the flow's own extraction, which reads port-path hold up to 15 ps better than sign-off's) | flat-timing in release_1_0 (39647e7) |
+| flat timing across both levels | every mode and corner | func slow setup +0.010 ns, fast hold +0.002 ns; across the partition boundary +0.066 ns setup and +0.014 ns hold; shift mode setup +0.212 ns, hold +0.002 ns, with both layouts extracted as at sign-off (the release run read the flow's own extraction: +0.017 and +0.010 ns) | flat_timing_3 on the release build (337b9cc); flat-timing in release_1_0 (39647e7) |
 | pie_pipe sign-off | SIGNOFF PASS | PASS, 28 checks | release_1_0 (39647e7) |
 | pie_top sign-off | SIGNOFF PASS | OPEN, 28 checks pass (slack, IR, electrical, clocks, crossings, equivalence, DRC, LVS, gate-level simulation, coverage among them); mutants open (25 of 30), in `signoff/pending` | release_1_0 (39647e7) |
 | full-load power | measured by sign-off | 220.1 mW at the typical corner for the chip, each partition with its own run (estimate: SRAMs at the figures of the specification) | release_1_0 (39647e7) |
