@@ -21,7 +21,8 @@ gives SIGNOFF PASS with 28 checks. `pie_top` gives SIGNOFF OPEN: 28 checks pass,
 IR drop, electrical, clocks, DRC and LVS among them, and the one open check is the mutation
 score of the testbench at the top, 25 of 30 against 26. The five survivors change no output
 that a test can see, as `signoff/pending` gives in full. Every project check passes. The
-commits after 39647e7 add only the release's records and documents.
+commits after 39647e7 add the release's records and documents, and a flat-timing check
+that reads the layouts extracted as at sign-off.
 
 ## RTL freeze
 
@@ -36,6 +37,8 @@ later RTL changes need a reason from a report, a review or a failing test.
 Every figure comes from the release run release_1_0 (commit 39647e7, a clean checkout,
 `make signoff`): the layouts `pie_pipe` (equal to pipe_route_5) and `pie_top`
 (top_route_24), their sign-off runs and the project's checks on their final netlists.
+The flat timing was run again on the release build after the release, with both layouts
+extracted as at sign-off (flat_timing_3).
 
 | target | specification | result | run, commit |
 |---|---|---|---|
