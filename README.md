@@ -128,9 +128,9 @@ coverage and mutant checks at both levels, takes the partition through global pl
 with checks for unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies, proves that netlist equal to the RTL, runs the early sign-off on both
 levels and holds the placed partition to the floorplan and scan targets. A trial on a clean
-checkout (commit 872872c) passed 10 of 10 steps in 20 minutes at 4 threads a level
-(`CI_THREADS=4`), on a machine shared with `make checks-bad`. The two levels' function
-checks, side by side, take 9 of those minutes.
+checkout (commit deebe4d) passed 10 of 10 steps in 17 minutes at the default of 7 threads
+a level (`CI_THREADS`) on an otherwise idle machine. The two levels' function checks, side
+by side, take 7 of those minutes.
 
 `make signoff` builds both levels from the checkout to GDS, writes the hand-off views
 (`make handoff`: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC of each level),
