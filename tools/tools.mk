@@ -28,6 +28,16 @@ $(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl $(BUILD)/stamps/$(1)_synth.sha $(2)
 	grep -h '^Note: \[\(FLOW-040\|PROOF-001\)\]' $$(@D)/synth.log
 endef
 
+# synthesis of the ECO's patched copy, run in that copy: $(1) level
+define eco_synthesis_rule
+$(ECO)/$(1)/synth/$(1).v: tools/synth.tcl $(ECO_SRC)/applied
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cd $(ECO_SRC) && $(SYNTHESIS) $(abspath tools/synth.tcl) $(1) $$(abspath $$(@D)) $(SYNTH_THREADS) \
+	    > $$(abspath $$(@D))/synth.log 2>&1 || { tail -n 30 $$(abspath $$(@D))/synth.log; exit 1; }
+	grep -h '^Note: \[\(FLOW-040\|PROOF-001\)\]' $$(@D)/synth.log
+endef
+
 # timing view of the synthesized partition at the slow corner, for the top's synthesis
 $(BUILD)/pie_pipe/model/pie_pipe.lib: $(BUILD)/pie_pipe/synth/pie_pipe.v tools/pipe_model.tcl constraints/pie_pipe_view.sdc
 	mkdir -p $(@D)
