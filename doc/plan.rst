@@ -555,6 +555,57 @@ counters. In the RTL the synchronous reset has priority over the load enable, wh
 an inferred gate open in reset. At least 90% of the flip-flops of each level must be behind
 a clock gate.
 
+Ingress gate in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the ingress unit's enable also counted ``in_tready``. An enabled pipe whose
+root gate is open raises ``in_tready`` as soon as it is idle, so its ingress gate passed a
+clock edge in every idle cycle. Release 1.1 changes the enable by a functional ECO on the
+routed partition of release 1.0. The RTL and scripts of release 1.0 are unchanged, and the
+change is kept as a patch that the build applies to a copy of the RTL.
+
+=============== ===============================================================================
+release         ingress gate enable, besides the reset term
+=============== ===============================================================================
+1.0             ``busy`` or ``in_tready`` or the next ``in_tready`` differs from it, or a context
+                read is outstanding
+1.1             ``busy`` or a beat accepted (``in_tvalid`` and ``in_tready``) or the BIST start
+                of the pin register (``bist_request``) or the next ``in_tready`` differs from
+                it, or a context read is outstanding
+=============== ===============================================================================
+
+The accepted beat opens the gate for the edge that loads the pin register, and a changing
+``in_tready`` for the edge that loads it. The BIST start clears the ingress flag of a valid
+flow one cycle before BIST runs, when an idle ingress in release 1.1 would otherwise have its
+clock stopped and keep the flag set. Two registers of an idle ingress follow the context
+lookup of the pin register's context index, and with the clock stopped they can hold an old
+value. Both are loaded again on the edge after a beat is accepted, while ``busy`` holds the
+gate open, and a packet reads them only once its descriptor has arrived.
+
+The ECO is bounded by the release 1.0 netlist. There the enable is a five-input OR of the
+reset term and four partial ORs, and ``in_tready`` reaches it through two inverters. The
+partial ORs that do not read ``in_tready`` stay, so at most the final OR and the two
+inverters are removed. At most one gate is added for the accepted beat, one for the BIST
+term and two to join them to the rest of the enable. No other cell is moved or resized, the
+pins, outline and clock tree stay as they are, and only the nets of the added and removed
+cells are routed again, at most five for each added cell and ten for the removed ones.
+
+=================== ====== ==================================================================
+ECO figure          bound  derivation
+=================== ====== ==================================================================
+cells added         4      accepted beat, BIST term, two gates to join the enable
+cells removed       3      final OR and the two inverters on ``in_tready``'s path
+cells resized       0      no other cell changes
+cells moved         0      new cells take free sites (filler or decap cells)
+nets routed again   30     5 pins for each of 4 added cells, 10 pins on the removed cells
+=================== ====== ==================================================================
+
+The patch is found by comparing the resynthesized netlist with the routed one. Each
+register, clock gate, macro and output is compared by the values its logic gives under
+biased random values of every register and input, and the changed logic is copied with every
+routed net of equal value reused. Filler and decap cells under the new cells are removed and
+the gaps filled again. Equivalence with the patched RTL is proved at sign-off.
+
 Test
 ----
 

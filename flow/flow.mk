@@ -30,20 +30,20 @@ TOP_PLACE := $(BUILD)/pie_top/place
 TOP_FINAL := $(BUILD)/pie_top/final
 TOP_VIEWS := $(BUILD)/pie_top/views
 
-# orfs DESIGN NETLIST SDC TARGETS
+# orfs DESIGN NETLIST SDC TARGETS [WORK FOLDER, by default build/DESIGN]
 define orfs
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
-	WORK_HOME=$(abspath $(BUILD))/$(1) \
-	RESULTS_DIR=$(abspath $(BUILD))/$(1)/place \
-	LOG_DIR=$(abspath $(BUILD))/$(1)/logs \
-	REPORTS_DIR=$(abspath $(BUILD))/$(1)/reports \
-	OBJECTS_DIR=$(abspath $(BUILD))/$(1)/objects \
+	WORK_HOME=$(or $(5),$(abspath $(BUILD))/$(1)) \
+	RESULTS_DIR=$(or $(5),$(abspath $(BUILD))/$(1))/place \
+	LOG_DIR=$(or $(5),$(abspath $(BUILD))/$(1))/logs \
+	REPORTS_DIR=$(or $(5),$(abspath $(BUILD))/$(1))/reports \
+	OBJECTS_DIR=$(or $(5),$(abspath $(BUILD))/$(1))/objects \
 	SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
 	DONT_USE_CELLS='$(PLACE_DONT_USE)' \
-	-o $(abspath $(BUILD))/$(1)/place/1_2_yosys.v \
-	-o $(abspath $(BUILD))/$(1)/place/1_2_yosys.sdc \
+	-o $(or $(5),$(abspath $(BUILD))/$(1))/place/1_2_yosys.v \
+	-o $(or $(5),$(abspath $(BUILD))/$(1))/place/1_2_yosys.sdc \
 	$(4)
 endef
 
@@ -302,3 +302,106 @@ check-floorplan-top: $(TOP_PLACE)/3_place.odb
 check-floorplan-bad:
 	! python3 $(PROJECT_DIR)/scripts/check_floorplan.py pie_pipe $(PROJECT_DIR)/tests/cases/pie_pipe_bad_floorplan.def \
 		--config $(FLOW_DIR)/pie_pipe/config.mk
+
+# functional ECO of the routed partition of release 1.0: the patch is found from the
+# resynthesized netlist, applied to the routed database by pipe_eco.tcl, and the result
+# is reported, streamed and given views as the base was
+ECO ?= $(BUILD)/eco
+PIPE_ECO := $(ECO)/pie_pipe
+PIPE_ECO_PLACE := $(PIPE_ECO)/place
+PIPE_ECO_FINAL := $(PIPE_ECO)/final
+PIPE_ECO_VIEWS := $(PIPE_ECO)/views
+PIPE_ECO_NETLIST := $(PIPE_ECO)/synth/pie_pipe.v
+TOP_ECO := $(ECO)/pie_top
+TOP_ECO_PLACE := $(TOP_ECO)/place
+TOP_ECO_FINAL := $(TOP_ECO)/final
+TOP_ECO_VIEWS := $(TOP_ECO)/views
+PIPE_ECO_ORFS = $(call orfs,pie_pipe,$(PIPE_ECO_NETLIST),$(PIPE_SDC),$(1),$(abspath $(PIPE_ECO)))
+TOP_ECO_ORFS = $(call orfs,pie_top,$(TOP_NETLIST),$(TOP_SDC),$(1) \
+	PIPE_VIEWS=$(abspath $(PIPE_ECO_VIEWS)) PIPE_GDS=$(abspath $(PIPE_ECO_FINAL))/pie_pipe.gds,$(abspath $(TOP_ECO)))
+ECO_LIBERTY := $(foreach group,AO OA SIMPLE INVBUF,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_TT_nldm_*.lib*))
+
+$(PIPE_ECO_PLACE)/patch.tcl: $(PIPE_FINAL)/pie_pipe.gds $(PIPE_ECO_NETLIST) $(FLOW_DIR)/scripts/eco_patch.py
+	mkdir -p $(@D)
+	python3 $(FLOW_DIR)/scripts/eco_patch.py --routed $(PIPE_FINAL)/pie_pipe.v --new $(PIPE_ECO_NETLIST) \
+		--def $(PIPE_FINAL)/pie_pipe.def --lef $(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef \
+		--liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' --tcl $@.new --summary $(@D)/patch.json \
+		> $(@D)/patch.log 2>&1 || { tail -n 20 $(@D)/patch.log; exit 1; }
+	tail -n 1 $(@D)/patch.log
+	mv $@.new $@
+
+$(PIPE_ECO_PLACE)/6_1_fill.odb: $(PIPE_ECO_PLACE)/patch.tcl $(PIPE_PLACE)/6_final.odb $(FLOW_DIR)/scripts/pipe_eco.tcl
+	rm -f $(PIPE_ECO_PLACE)/5_* $(PIPE_ECO_PLACE)/6_*
+	mkdir -p $(PIPE_ECO)/logs $(PIPE_ECO)/reports
+	cp $(PIPE_PLACE)/5_route.sdc $(PIPE_PLACE)/6_1_fill.sdc $(PIPE_ECO_PLACE)
+	$(call PIPE_ECO_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/pipe_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_START_ODB=$(abspath $(PIPE_PLACE))/6_final.odb ECO_PATCH=$(abspath $<))
+	test -s $@
+
+$(PIPE_ECO_PLACE)/6_final.odb: $(PIPE_ECO_PLACE)/6_1_fill.odb
+	$(call PIPE_ECO_ORFS,do-6_final.sdc do-6_report)
+	for corner in slow fast; do \
+		$(call PIPE_ECO_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=6_final_timing_$$corner \
+			REPORT_STAGE=6_final CORNERS=$$corner) || exit 1; \
+	done
+
+$(PIPE_ECO_FINAL)/pie_pipe.gds: $(PIPE_ECO_PLACE)/6_final.odb
+	$(call PIPE_ECO_ORFS,do-gds)
+	mkdir -p $(PIPE_ECO_FINAL)
+	cp $(PIPE_ECO_PLACE)/6_final.def $(PIPE_ECO_FINAL)/pie_pipe.def
+	cp $(PIPE_ECO_PLACE)/6_final.v $(PIPE_ECO_FINAL)/pie_pipe.v
+	cp $(PIPE_ECO_PLACE)/6_final.gds $@
+
+$(PIPE_ECO_FINAL)/pie_pipe.spef: $(PIPE_ECO_FINAL)/pie_pipe.gds
+	cp $(PIPE_ECO_PLACE)/6_final.spef $@
+
+$(PIPE_ECO_FINAL)/pie_pipe_extracted.spef: $(PIPE_ECO_FINAL)/pie_pipe.gds $(FLOW_DIR)/scripts/extract_routed.tcl
+	$(call extract_final,$(PIPE_ECO_FINAL)/pie_pipe.def,$@,$(PLATFORM_LEF)/fakeram_256x64.lef)
+
+$(PIPE_ECO_VIEWS)/pie_pipe.lef: $(PIPE_ECO_PLACE)/6_final.odb $(FLOW_DIR)/scripts/pipe_views.tcl $(PIPE_VIEWS_SDC)
+	! grep -q '^ *set_driving_cell' $(PIPE_VIEWS_SDC)
+	mkdir -p $(@D)
+	for corner in slow fast typical; do \
+		$(call PIPE_ECO_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/pipe_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_STAGE=6_final VIEWS_DIR=$(abspath $(PIPE_ECO_VIEWS)) VIEWS_SDC=$(PIPE_VIEWS_SDC)) || exit 1; \
+	done
+	test -s $(@D)/pie_pipe_slow.lib && test -s $(@D)/pie_pipe_fast.lib && test -s $(@D)/pie_pipe_typical.lib
+
+# The top's own layout is that of release 1.0: its final database is taken as it is, and its
+# GDS is merged again with the ECO'd partition, whose views its own are written against.
+$(TOP_ECO_PLACE)/6_final.odb: $(TOP_PLACE)/6_final.odb $(TOP_FINAL)/pie_top.gds
+	rm -rf $(TOP_ECO_PLACE)
+	mkdir -p $(TOP_ECO_PLACE) $(TOP_ECO)/logs $(TOP_ECO)/reports
+	cp $(addprefix $(TOP_PLACE)/6_final.,odb def v sdc spef) $(TOP_ECO_PLACE)
+
+$(TOP_ECO_FINAL)/pie_top.gds: $(TOP_ECO_PLACE)/6_final.odb $(PIPE_ECO_FINAL)/pie_pipe.gds
+	rm -f $(TOP_ECO_PLACE)/6_final.gds $(TOP_ECO_PLACE)/6_1_merged.gds
+	$(call TOP_ECO_ORFS,do-gds)
+	mkdir -p $(TOP_ECO_FINAL)
+	cp $(TOP_ECO_PLACE)/6_final.def $(TOP_ECO_FINAL)/pie_top.def
+	cp $(TOP_ECO_PLACE)/6_final.v $(TOP_ECO_FINAL)/pie_top.v
+	cp $(TOP_ECO_PLACE)/6_final.gds $@
+
+$(TOP_ECO_FINAL)/pie_top.spef: $(TOP_ECO_FINAL)/pie_top.gds
+	cp $(TOP_ECO_PLACE)/6_final.spef $@
+
+$(TOP_ECO_FINAL)/pie_top_extracted.spef: $(TOP_ECO_FINAL)/pie_top.gds $(PIPE_ECO_VIEWS)/pie_pipe.lef $(FLOW_DIR)/scripts/extract_routed.tcl
+	$(call extract_final,$(TOP_ECO_FINAL)/pie_top.def,$@,$(PLATFORM_LEF)/fakeram_256x128.lef $(abspath $(PIPE_ECO_VIEWS))/pie_pipe.lef)
+
+$(TOP_ECO_VIEWS)/pie_top.lef: $(TOP_ECO_PLACE)/6_final.odb $(PIPE_ECO_VIEWS)/pie_pipe.lef $(FLOW_DIR)/scripts/top_views.tcl $(TOP_VIEWS_SDC)
+	! grep -q '^ *set_driving_cell' $(TOP_VIEWS_SDC)
+	mkdir -p $(@D)
+	for corner in slow fast typical; do \
+		$(call TOP_ECO_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(abspath $(TOP_ECO_VIEWS)) VIEWS_SDC=$(TOP_VIEWS_SDC)) || exit 1; \
+	done
+	test -s $(@D)/pie_top_slow.lib && test -s $(@D)/pie_top_fast.lib && test -s $(@D)/pie_top_typical.lib
+
+.PHONY: eco-patch eco-pipe eco-gds-pipe eco-views eco-top eco-top-views eco
+eco-patch: $(PIPE_ECO_PLACE)/patch.tcl
+eco-pipe: $(PIPE_ECO_PLACE)/6_final.odb
+eco-gds-pipe: $(PIPE_ECO_FINAL)/pie_pipe.gds
+eco-views: $(PIPE_ECO_VIEWS)/pie_pipe.lef
+eco-top: $(TOP_ECO_FINAL)/pie_top.gds
+eco-top-views: $(TOP_ECO_VIEWS)/pie_top.lef
+eco: $(PIPE_ECO_FINAL)/pie_pipe.spef $(PIPE_ECO_VIEWS)/pie_pipe.lef $(TOP_ECO_FINAL)/pie_top.spef $(TOP_ECO_VIEWS)/pie_top.lef
