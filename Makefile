@@ -1,4 +1,7 @@
 BUILD := build
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 RTL := $(wildcard rtl/*.sv)
 PIPE_RTL := $(addprefix rtl/,pie_pipe.sv pie_ingress.sv pie_tracker.sv pie_realign_strip.sv \
     pie_realign_insert.sv pie_realign_rotate.sv pie_guard.sv pie_guard_crc.sv pie_pi_check.sv \
@@ -41,6 +44,19 @@ $(eval $(call synthesis_rule,pie_top,$(BUILD)/pie_pipe/model/pie_pipe.lib))
 synth-pipe: $(BUILD)/pie_pipe/synth/pie_pipe.v
 synth-top: $(BUILD)/pie_top/synth/pie_top.v
 
+# functional ECO of release 1.0: its patches applied to a copy of the RTL, bench and constraints
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/models/*.sv constraints/*.sdc)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb constraints $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(eval $(call eco_synthesis_rule,pie_pipe))
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/applied
+eco-synth: $(ECO)/pie_pipe/synth/pie_pipe.v
+
 # equivalence with the RTL of the partition's last netlist in CI, from global placement with the
 # scan chains stitched (EQ_PIPE_NETLIST=$(BUILD)/pie_pipe/synth/pie_pipe.v EQ_PIPE_SCAN=0 for synthesis)
 EQ_PIPE_NETLIST ?= $(BUILD)/pie_pipe/place/3_3_place_gp.v
@@ -69,6 +85,14 @@ $(BUILD)/sim/verilator/%.log: $(BUILD)/sim/verilator/bench
 	mv $@.run $@
 
 sim-verilator: $(foreach run,$(BENCH_RUNS),$(BUILD)/sim/verilator/$(run).log)
+
+# the same bench on the ECO's patched copy
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+$(ECO)/sim/verilator/bench: $(ECO_SRC)/applied
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -j $(SIM_THREADS) --timescale $(BENCH_TIMESCALE) --Mdir $(@D)/obj \
+	    --top-module $(BENCH_TOP) -o $(abspath $@) $(ECO_BENCH_FILES) > $(@D)/build.log 2>&1 \
+	    || { tail -n 20 $(@D)/build.log; exit 1; }
 sim: sim-simulator sim-verilator
 
 # every check of a landing
@@ -76,26 +100,46 @@ sim: sim-simulator sim-verilator
 ci:
 	bash scripts/ci.sh
 
-# hand-off views of both levels
+# Hand-off views of both levels: those of release 1.1, the ECO'd partition and the top that
+# holds it (HANDOFF_RELEASE=base gives the layouts of release 1.0).
 HANDOFF := $(BUILD)/handoff
+HANDOFF_RELEASE ?= eco
+HANDOFF_PIPE := $(if $(filter base,$(HANDOFF_RELEASE)),$(BUILD)/pie_pipe,$(ECO)/pie_pipe)
+HANDOFF_TOP := $(if $(filter base,$(HANDOFF_RELEASE)),$(BUILD)/pie_top,$(ECO)/pie_top)
 .PHONY: handoff
-handoff: $(BUILD)/pie_pipe/final/pie_pipe.spef $(BUILD)/pie_pipe/views/pie_pipe.lef \
-		$(BUILD)/pie_top/final/pie_top.spef $(BUILD)/pie_top/views/pie_top.lef
+handoff: $(HANDOFF_PIPE)/final/pie_pipe.spef $(HANDOFF_PIPE)/views/pie_pipe.lef \
+		$(HANDOFF_TOP)/final/pie_top.spef $(HANDOFF_TOP)/views/pie_top.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pie_pipe $(HANDOFF)/pie_top
-	cp $(addprefix $(BUILD)/pie_pipe/final/pie_pipe.,gds v spef) $(BUILD)/pie_pipe/views/pie_pipe.lef \
-	    $(addprefix $(BUILD)/pie_pipe/views/pie_pipe_,slow.lib fast.lib typical.lib) \
+	cp $(addprefix $(HANDOFF_PIPE)/final/pie_pipe.,gds v spef) $(HANDOFF_PIPE)/views/pie_pipe.lef \
+	    $(addprefix $(HANDOFF_PIPE)/views/pie_pipe_,slow.lib fast.lib typical.lib) \
 	    $(wildcard constraints/pie_pipe_*.sdc) constraints/pie_drive.sdc $(HANDOFF)/pie_pipe
-	cp $(addprefix $(BUILD)/pie_top/final/pie_top.,gds v spef) $(BUILD)/pie_top/views/pie_top.lef \
-	    $(addprefix $(BUILD)/pie_top/views/pie_top_,slow.lib fast.lib typical.lib) \
+	cp $(addprefix $(HANDOFF_TOP)/final/pie_top.,gds v spef) $(HANDOFF_TOP)/views/pie_top.lef \
+	    $(addprefix $(HANDOFF_TOP)/views/pie_top_,slow.lib fast.lib typical.lib) \
 	    $(wildcard constraints/pie_top_*.sdc) constraints/pie_drive.sdc $(HANDOFF)/pie_top
 
-# every level from a clean checkout to GDS, then the sign-off command and the project's checks
-.PHONY: signoff
-# Every level is judged and checked even when one fails; the target fails if any did.
+# Release 1.1 from a clean checkout: the layouts of release 1.0, the ECO on them, the sign-off
+# command on the ECO's configurations, and the project's checks on its final netlists. The
+# checks that read only layouts and netlists run beside the top's sign-off run, and those
+# that read the sign-off reports after it. Every level is judged and checked even when one
+# fails, and the target fails if any did.
+.PHONY: signoff signoff-base
+SIGNOFF_THREADS ?= 8
 signoff: handoff
 	status=0; \
-	signoff run signoff/pie_pipe.toml -j 8 --record || status=1; \
-	signoff run signoff/pie_top.toml -j 8 --record || status=1; \
-	$(MAKE) checks || status=1; \
+	signoff run signoff/pie_pipe_eco.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory -k $(CHECKS_LAYOUT) > $(BUILD)/checks_beside_top.log 2>&1 & checks_job=$$!; \
+	signoff run signoff/pie_top_eco.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	wait $$checks_job || status=1; \
+	cat $(BUILD)/checks_beside_top.log; \
+	$(MAKE) --no-print-directory -k $(CHECKS_REPORTS) || status=1; \
+	exit $$status
+
+# the base configurations of release 1.0, the start of the ECO
+signoff-base:
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=base
+	status=0; \
+	signoff run signoff/pie_pipe.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run signoff/pie_top.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	$(MAKE) checks CHECK_RELEASE=base || status=1; \
 	exit $$status

@@ -3,18 +3,35 @@ include tools/checks.mk
 CHECK_DIR := $(BUILD)/checks
 CHECK_SCRIPTS := scripts
 
-# inputs: the final views of each level once they exist, else the placed ones
-check_view = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).$(2)) $(BUILD)/$(1)/place/3_place.$(2))
-CHECK_PIPE_NETLIST ?= $(call check_view,pie_pipe,v)
-CHECK_PIPE_DEF ?= $(call check_view,pie_pipe,def)
-CHECK_PIPE_SPEF ?= $(wildcard $(BUILD)/pie_pipe/final/pie_pipe.spef)
-CHECK_TOP_NETLIST ?= $(call check_view,pie_top,v)
-CHECK_TOP_DEF ?= $(call check_view,pie_top,def)
-CHECK_TOP_SPEF ?= $(wildcard $(BUILD)/pie_top/final/pie_top.spef)
-CHECK_PIPE_LEF ?= $(BUILD)/pie_pipe/views/pie_pipe.lef
-CHECK_PIPE_TYPICAL ?= $(BUILD)/pie_pipe/views/pie_pipe_typical.lib
-CHECK_PIPE_REPORT ?= $(BUILD)/signoff/pie_pipe/report.json
-CHECK_TOP_REPORT ?= $(BUILD)/signoff/pie_top/report.json
+# Inputs: the release's final views, those of the ECO (CHECK_RELEASE=eco, the default) or of
+# the base layouts (CHECK_RELEASE=base), whose placed views stand in before routing.
+CHECK_RELEASE ?= eco
+ifeq ($(CHECK_RELEASE),base)
+CHECK_PIPE_DIR := $(BUILD)/pie_pipe
+CHECK_TOP_DIR := $(BUILD)/pie_top
+CHECK_PIPE_SIGNOFF := $(BUILD)/signoff/pie_pipe
+CHECK_TOP_SIGNOFF := $(BUILD)/signoff/pie_top
+CHECK_RTL := rtl
+CHECK_BENCH := $(BUILD)/sim/verilator/bench
+else
+CHECK_PIPE_DIR := $(ECO)/pie_pipe
+CHECK_TOP_DIR := $(ECO)/pie_top
+CHECK_PIPE_SIGNOFF := $(BUILD)/signoff/pie_pipe-eco
+CHECK_TOP_SIGNOFF := $(BUILD)/signoff/pie_top-eco
+CHECK_RTL := $(ECO_SRC)/rtl
+CHECK_BENCH := $(ECO)/sim/verilator/bench
+endif
+check_view = $(firstword $(wildcard $(CHECK_$(1)_DIR)/final/$(2).$(3)) $(CHECK_$(1)_DIR)/place/3_place.$(3))
+CHECK_PIPE_NETLIST ?= $(call check_view,PIPE,pie_pipe,v)
+CHECK_PIPE_DEF ?= $(call check_view,PIPE,pie_pipe,def)
+CHECK_PIPE_SPEF ?= $(wildcard $(CHECK_PIPE_DIR)/final/pie_pipe.spef)
+CHECK_TOP_NETLIST ?= $(call check_view,TOP,pie_top,v)
+CHECK_TOP_DEF ?= $(call check_view,TOP,pie_top,def)
+CHECK_TOP_SPEF ?= $(wildcard $(CHECK_TOP_DIR)/final/pie_top.spef)
+CHECK_PIPE_LEF ?= $(CHECK_PIPE_DIR)/views/pie_pipe.lef
+CHECK_PIPE_TYPICAL ?= $(CHECK_PIPE_DIR)/views/pie_pipe_typical.lib
+CHECK_PIPE_REPORT ?= $(CHECK_PIPE_SIGNOFF)/report.json
+CHECK_TOP_REPORT ?= $(CHECK_TOP_SIGNOFF)/report.json
 CHECK_UTILIZATION_BAND ?= $(or $(PIPE_UTILIZATION_BAND),53 59)
 
 # check_log NAME COMMAND: the output goes to the terminal and to NAME.log
@@ -33,11 +50,14 @@ endef
 .PHONY: checks checks-bad check-scan-pipe check-scan-top check-scan-bad check-xcheck check-xcheck-netlist \
     check-xcheck-bad check-bist-pipe check-bist-top check-bist-bad check-cells check-cells-bad check-channels \
     check-channels-bad check-sram check-sram-bad check-power check-power-bad check-ir check-ir-bad check-ir-map \
-    check-ir-map-bad flat-timing flat-timing-bad
+    check-ir-map-bad flat-timing flat-timing-bad check-gates check-gates-rtl check-gates-bad
 
-checks: check-scan-pipe check-scan-top check-xcheck check-xcheck-netlist check-bist-pipe check-bist-top check-cells \
-    check-channels check-sram check-power check-ir check-ir-map flat-timing
-checks-bad: check-scan-bad check-xcheck-bad check-bist-bad check-cells-bad check-channels-bad check-sram-bad \
+# the checks of layouts and netlists, and those that read the sign-off runs' reports
+CHECKS_LAYOUT := check-scan-pipe check-scan-top check-xcheck check-xcheck-netlist check-bist-pipe check-bist-top \
+    check-gates check-cells check-channels check-sram check-power flat-timing
+CHECKS_REPORTS := check-ir check-ir-map
+checks: $(CHECKS_LAYOUT) $(CHECKS_REPORTS)
+checks-bad: check-scan-bad check-xcheck-bad check-bist-bad check-gates-bad check-cells-bad check-channels-bad check-sram-bad \
     check-power-bad check-ir-bad check-ir-map-bad flat-timing-bad
 
 # scan shift through every chain
@@ -58,8 +78,8 @@ check-scan-bad: $(CHECK_MODELS)
 	    --models $(CHECK_MODELS) --work $(CHECK_DIR)/bad/scan --simulate '$(CHECK_SIMULATE)',[1-9][0-9]* wrong)
 
 # control outputs known after each reset alone and mid-traffic, four states
-check-xcheck:
-	$(call check_log,xcheck_rtl,python3 $(CHECK_SCRIPTS)/xcheck.py --work $(CHECK_DIR)/xcheck_rtl \
+check-xcheck: $(ECO_SRC)/applied
+	$(call check_log,xcheck_rtl,python3 $(CHECK_SCRIPTS)/xcheck.py --rtl $(CHECK_RTL) --work $(CHECK_DIR)/xcheck_rtl \
 	    --simulate '$(CHECK_SIMULATE)')
 
 check-xcheck-netlist: $(CHECK_MODELS)
@@ -112,6 +132,24 @@ check-bist-bad: $(CHECK_MODELS)
 	grep -q 'BIST_FAIL 00025555' $(CHECK_DIR)/bad/bist_top.log
 	grep -q 'u_key_table.u_copy_tx.u_ram holds [1-9][0-9]* nonzero words' $(CHECK_DIR)/bad/bist_top.log
 
+# unit clock gates shut in idle cycles of enabled pipes with the root gates held open, after
+# reset and after one packet per pipe
+check-gates: $(CHECK_MODELS)
+	$(call check_log,gates,python3 $(CHECK_SCRIPTS)/unit_gates.py --netlist $(CHECK_TOP_NETLIST) \
+	    --block $(CHECK_PIPE_NETLIST) --models $(CHECK_MODELS) --work $(CHECK_DIR)/gates --simulate '$(CHECK_SIMULATE)')
+
+check-gates-rtl: $(ECO_SRC)/applied
+	$(call check_log,gates_rtl,python3 $(CHECK_SCRIPTS)/unit_gates.py --rtl $(CHECK_RTL) \
+	    --work $(CHECK_DIR)/gates_rtl --simulate '$(CHECK_SIMULATE)')
+
+# release 1.0, whose ingress gate counts in_tready and so runs in every idle cycle
+check-gates-bad: $(CHECK_MODELS)
+	$(call bad_case,gates_rtl,python3 $(CHECK_SCRIPTS)/unit_gates.py --rtl rtl --work $(CHECK_DIR)/bad/gates_rtl \
+	    --simulate '$(CHECK_SIMULATE)',running in idle cycles: u_gate_ingress in 8 pipes$$)
+	$(call bad_case,gates,python3 $(CHECK_SCRIPTS)/unit_gates.py --netlist $(BUILD)/pie_top/final/pie_top.v \
+	    --block $(BUILD)/pie_pipe/final/pie_pipe.v --models $(CHECK_MODELS) --work $(CHECK_DIR)/bad/gates \
+	    --simulate '$(CHECK_SIMULATE)',running in idle cycles: u_gate_ingress in 8 pipes$$)
+
 # SLVT share and flops behind a clock gate, for the chip
 check-cells:
 	$(call check_log,cells,python3 $(CHECK_SCRIPTS)/check_cells.py --partition $(CHECK_PIPE_NETLIST) \
@@ -134,7 +172,7 @@ check-channels-bad:
 	grep -q 'holds 1 cells' $(CHECK_DIR)/bad/channels.log
 
 # SRAM enable cycles against access cycles in the power workloads
-check-sram: $(BUILD)/sim/verilator/bench
+check-sram: $(CHECK_BENCH)
 	$(call check_log,sram,python3 $(CHECK_SCRIPTS)/sram_enables.py --bench $< --work $(CHECK_DIR)/sram)
 
 check-sram-bad:
@@ -166,8 +204,8 @@ check-ir-bad:
 
 # maps of the static IR drop of both levels, from the sign-off voltages, into the documents
 CHECK_IR_IMAGES ?= doc/images
-CHECK_PIPE_IR ?= $(BUILD)/signoff/pie_pipe/ir
-CHECK_TOP_IR ?= $(BUILD)/signoff/pie_top/ir
+CHECK_PIPE_IR ?= $(CHECK_PIPE_SIGNOFF)/ir
+CHECK_TOP_IR ?= $(CHECK_TOP_SIGNOFF)/ir
 
 check-ir-map:
 	$(call check_log,ir_map_pipe,python3 $(CHECK_SCRIPTS)/ir_map.py pie_pipe --vdd $(CHECK_PIPE_IR)/VDD.voltage.csv \
@@ -184,10 +222,10 @@ check-ir-map-bad:
 # layouts are extracted again as at sign-off, since the flow's own extraction reads the
 # top's port-path hold up to 15 ps better.
 FLAT_DIR := $(CHECK_DIR)/flat_timing
-FLAT_PIPE_NETLIST ?= $(BUILD)/pie_pipe/final/pie_pipe.v
-FLAT_PIPE_SPEF ?= $(BUILD)/pie_pipe/final/pie_pipe_extracted.spef
-FLAT_TOP_NETLIST ?= $(BUILD)/pie_top/final/pie_top.v
-FLAT_TOP_SPEF ?= $(BUILD)/pie_top/final/pie_top_extracted.spef
+FLAT_PIPE_NETLIST ?= $(CHECK_PIPE_DIR)/final/pie_pipe.v
+FLAT_PIPE_SPEF ?= $(CHECK_PIPE_DIR)/final/pie_pipe_extracted.spef
+FLAT_TOP_NETLIST ?= $(CHECK_TOP_DIR)/final/pie_top.v
+FLAT_TOP_SPEF ?= $(CHECK_TOP_DIR)/final/pie_top_extracted.spef
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_PATHS ?= 5
 FLAT_TIME_LIMIT ?= 3600
