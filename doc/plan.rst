@@ -603,8 +603,14 @@ nets routed again   30     5 pins for each of 4 added cells, 10 pins on the remo
 The patch is found by comparing the resynthesized netlist with the routed one. Each
 register, clock gate, macro and output is compared by the values its logic gives under
 biased random values of every register and input, and the changed logic is copied with every
-routed net of equal value reused. Filler and decap cells under the new cells are removed and
-the gaps filled again. Equivalence with the patched RTL is proved at sign-off.
+routed net of equal value reused. The unit gates sit at the root of the partition's clock
+tree, about 230 ps ahead of the registers, so a stream input has that much less time to
+reach them than to reach a register. The patch therefore joins ``in_tvalid`` to the enable in
+its last gate (an AND-OR of ``in_tvalid``, ``in_tready`` and the rest of the enable), with the
+rest built from the resynthesized logic with the accepted beat held at 0. New cells take the
+next drive strength and the free sites nearest to their drivers and loads, and the filler
+and decap cells under them are removed and the gaps filled again. Equivalence with the
+patched RTL is proved at sign-off.
 
 Test
 ----

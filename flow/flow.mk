@@ -319,13 +319,17 @@ TOP_ECO_VIEWS := $(TOP_ECO)/views
 PIPE_ECO_ORFS = $(call orfs,pie_pipe,$(PIPE_ECO_NETLIST),$(PIPE_SDC),$(1),$(abspath $(PIPE_ECO)))
 TOP_ECO_ORFS = $(call orfs,pie_top,$(TOP_NETLIST),$(TOP_SDC),$(1) \
 	PIPE_VIEWS=$(abspath $(PIPE_ECO_VIEWS)) PIPE_GDS=$(abspath $(PIPE_ECO_FINAL))/pie_pipe.gds,$(abspath $(TOP_ECO)))
+# Stream inputs reach the unit gates at the root of the partition's tree, about 230 ps
+# before the registers' clock, so the patch joins them to a gate's enable last.
+ECO_LATE_INPUTS ?= 'in_t*'
 ECO_LIBERTY := $(foreach group,AO OA SIMPLE INVBUF,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_TT_nldm_*.lib*))
 
 $(PIPE_ECO_PLACE)/patch.tcl: $(PIPE_FINAL)/pie_pipe.gds $(PIPE_ECO_NETLIST) $(FLOW_DIR)/scripts/eco_patch.py
 	mkdir -p $(@D)
 	python3 $(FLOW_DIR)/scripts/eco_patch.py --routed $(PIPE_FINAL)/pie_pipe.v --new $(PIPE_ECO_NETLIST) \
 		--def $(PIPE_FINAL)/pie_pipe.def --lef $(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef \
-		--liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' --tcl $@.new --summary $(@D)/patch.json \
+		--liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' --late-inputs $(ECO_LATE_INPUTS) \
+		--tcl $@.new --summary $(@D)/patch.json \
 		> $(@D)/patch.log 2>&1 || { tail -n 20 $(@D)/patch.log; exit 1; }
 	tail -n 1 $(@D)/patch.log
 	mv $@.new $@

@@ -13,6 +13,7 @@ import argparse
 import fnmatch
 import gzip
 import hashlib
+import itertools
 import json
 import re
 import sys
@@ -291,6 +292,34 @@ class Logic:
         self.memo[net] = result
         return result
 
+    def forced(self, overrides):
+        """The same netlist with some nets held at given values."""
+        other = Logic.__new__(Logic)
+        other.__dict__.update(self.__dict__)
+        other.memo = {self.netlist.resolve(net): value for net, value in overrides.items()}
+        return other
+
+    def cone(self, net):
+        """Nets of the logic that drives a net, up to registers and ports."""
+        nets = []
+        queue = [self.netlist.resolve(net)]
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            nets.append(net)
+            name, pin = self.driver.get(net, ("", ""))
+            if name in ("", "port"):
+                continue
+            master, pins = self.netlist.instances[name]
+            if is_boundary(base_of(master)):
+                continue
+            queue += [self.netlist.resolve(n) for p, n in pins.items()
+                      if self.directions.get(master, {}).get(p) == "INPUT"]
+        return nets
+
     def clock_sinks(self, net):
         sinks = set()
         queue = [self.netlist.resolve(net)]
@@ -351,6 +380,10 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--late-inputs", nargs="*", default=[], help="input ports to join the logic last")
+    parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_R")
+    parser.add_argument("--and-cell", default="AND2x2_ASAP7_75t_R")
+    parser.add_argument("--and-or-cell", default="AO21x1_ASAP7_75t_R")
     parser.add_argument("--ignore-ports", nargs="*", default=[], help="outputs that layout rewires, such as scan")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
@@ -363,14 +396,22 @@ def main():
     routed_logic = Logic(routed, directions, functions)
     new_logic = Logic(new, directions, functions)
 
-    # routed nets by value, a gate's own output ahead of a buffer's
+    def inputs_of_routed(name):
+        master, pins = routed.instances[name]
+        return {p: n for p, n in pins.items() if directions.get(master, {}).get(p) == "INPUT"}
+
+    # routed nets by value, a gate's own output ahead of a buffer's, and an input port's
+    # buffer ahead of the port
     available = {0: ("1'b0", True), MASK: ("1'b1", True)}
     for net in list(routed_logic.driver):
         value = routed_logic.value(net)
         if not informative(value):
             continue
         name, pin = routed_logic.driver[net]
-        own = name == "port" or not is_buffer(base_of(routed.instances[name][0]))
+        own = name != "port" and not is_buffer(base_of(routed.instances[name][0]))
+        if name != "port" and is_buffer(base_of(routed.instances[name][0])):
+            source = routed_logic.driver.get(routed.resolve(next(iter(inputs_of_routed(name).values()))), ("", ""))
+            own = source[0] == "port"
         if value not in available or (own and not available[value][1]):
             available[value] = (net, own)
 
@@ -430,11 +471,163 @@ def main():
         connections.append((instance, pin, output))
         return output
 
+    def new_instance(master, inputs, origin, output_pin="Y"):
+        instance = f"{arguments.prefix}{len(created)}"
+        output = f"{arguments.prefix}net_{len(created)}"
+        created[instance] = (master, origin)
+        for input_pin, input_net in inputs.items():
+            connections.append((instance, input_pin, input_net))
+        connections.append((instance, output_pin, output))
+        new_nets[("new", instance)] = output
+        return output
+
+    # exact constant propagation through the new netlist, gate by gate
+    def truth(master, pin, values):
+        function = functions[re.sub(r"_(R|L|SL)$", "", master)][pin]
+        return eval(function, {"__builtins__": {}}, values) & 1
+
+    def inputs_of(master, pins, output):
+        return {p: n for p, n in pins.items() if p != output and directions.get(master, {}).get(p) == "INPUT"}
+
+    def constant(net, held, memo):
+        """0 or 1 where the held nets make a net constant, else None."""
+        net = new.resolve(net)
+        if net in held:
+            return held[net]
+        if net.startswith("1'b"):
+            return int(net[-1])
+        if net in memo:
+            return memo[net]
+        result = None
+        name, pin = new_logic.driver.get(net, ("port", net))
+        if name != "port":
+            master, pins = new.instances[name]
+            if not is_boundary(base_of(master)):
+                inputs = inputs_of(master, pins, pin)
+                states = {p: constant(n, held, memo) for p, n in inputs.items()}
+                live = [p for p, state in states.items() if state is None]
+                outputs = set()
+                for combination in itertools.product((0, 1), repeat=len(live)):
+                    values = {p: state for p, state in states.items() if state is not None}
+                    values.update(zip(live, combination))
+                    outputs.add(truth(master, pin, values))
+                if len(outputs) == 1:
+                    result = outputs.pop()
+        memo[net] = result
+        return result
+
+    library = []
+    for master in sorted(sizes, key=lambda m: ("x1_" not in m, sizes[m][0])):
+        if not master.endswith("_R") or re.sub(r"_(R|L|SL)$", "", master) not in functions:
+            continue
+        outputs = [p for p, d in directions.get(master, {}).items() if d == "OUTPUT"]
+        pins = sorted(p for p, d in directions.get(master, {}).items() if d == "INPUT")
+        if len(outputs) != 1 or not pins or len(pins) > 5:
+            continue
+        table = tuple(truth(master, outputs[0], dict(zip(pins, combination)))
+                      for combination in itertools.product((0, 1), repeat=len(pins)))
+        library.append((master, pins, outputs[0], table))
+
+    def matching_cell(table, count):
+        for master, pins, output, cell_table in library:
+            if len(pins) != count:
+                continue
+            for order in itertools.permutations(range(count)):
+                mapped = tuple(cell_table[sum(bit << (count - 1 - order[i]) for i, bit in enumerate(
+                    (index >> (count - 1 - position)) & 1 for position in range(count)))]
+                    for index in range(2 ** count))
+                if mapped == table:
+                    return master, [pins[order.index(position)] for position in range(count)], output
+        return None
+
+    def build_held(net, held, memo):
+        """The new logic of a net with some nets held constant, each gate reduced to a cell."""
+        net = new.resolve(net)
+        state = constant(net, held, {})
+        if state is not None:
+            return f"1'b{state}"
+        if not any(h in new_logic.cone(net) for h in held):
+            return build(net)
+        if net in memo:
+            return memo[net]
+        name, pin = new_logic.driver[net]
+        master, pins = new.instances[name]
+        inputs = inputs_of(master, pins, pin)
+        states = {p: constant(n, held, {}) for p, n in inputs.items()}
+        live = [p for p, state in states.items() if state is None]
+        table = []
+        for combination in itertools.product((0, 1), repeat=len(live)):
+            values = {p: state for p, state in states.items() if state is not None}
+            values.update(zip(live, combination))
+            table.append(truth(master, pin, values))
+        table = tuple(table)
+        built = [build_held(inputs[p], held, memo) for p in live]
+        if len(live) == 1 and table == (0, 1):
+            result = built[0]
+        elif len(live) == 1 and table == (1, 0):
+            result = new_instance(arguments.inverter, {"A": built[0]}, "inverse")
+        else:
+            match = matching_cell(table, len(live))
+            if match is None:
+                sys.exit(f"error: no cell gives {name} ({master}) with its constant inputs")
+            cell, cell_pins, output = match
+            result = new_instance(cell, dict(zip(cell_pins, built)), name, output)
+        memo[net] = result
+        return result
+
+    def decompose(net):
+        """A late port input joins the logic at its last gate: the logic is split on the
+        first routed net after the port, with the rest built with that net held."""
+        late = [port for port in new.inputs
+                if any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.late_inputs)]
+        cone = new_logic.cone(net)
+        for port in late:
+            if port not in cone:
+                continue
+            def next_to_port(candidate):
+                name, pin = new_logic.driver.get(candidate, ("port", ""))
+                return name != "port" and port in [new.resolve(n) for n in new.instances[name][1].values()]
+
+            for candidate in sorted(cone, key=lambda n: not next_to_port(n)):
+                name, pin = new_logic.driver.get(candidate, ("port", ""))
+                if name == "port" or port not in new_logic.cone(candidate):
+                    continue
+                for flip in (0, MASK):
+                    routed_net = available.get(new_logic.value(candidate) ^ flip, (None,))[0]
+                    if routed_net not in routed_logic.driver:
+                        continue
+                    for held, join in ((0, arguments.or_cell), (1, arguments.and_cell)):
+                        candidate_held = held ^ (1 if flip else 0)
+                        if constant(net, {candidate: 1 - candidate_held}, {}) != 1 - held:
+                            continue
+                        rest = build_held(net, {candidate: candidate_held}, {})
+                        # A two-input AND after the port is folded into the joining gate, so
+                        # that the routed AND, which has many loads, takes no new one.
+                        master, pins = new.instances[name]
+                        inputs = inputs_of(master, pins, pin)
+                        sources = [available.get(new_logic.value(n), (None,))[0] for n in inputs.values()]
+                        if (base_of(master) == "AND2" and not flip and held == 0
+                                and all(source in routed_logic.driver for source in sources)):
+                            print(f"late input {port}: {arguments.and_or_cell} of {sources} and the rest of the logic")
+                            return new_instance(arguments.and_or_cell, {"A1": sources[0], "A2": sources[1], "B": rest},
+                                                "late input")
+                        print(f"late input {port}: {join} of {routed_net} ({name}) and the rest of the logic")
+                        return new_instance(join, {"A": routed_net, "B": rest}, "late input")
+        return None
+
     reconnect = []
     for key in changed:
-        target = build(new_endpoints[key][1])
+        target = decompose(new_endpoints[key][1]) if arguments.late_inputs else None
+        if target is None:
+            target = build(new_endpoints[key][1])
         name, old = routed_endpoints[key]
         reconnect.append((name, key[1], routed.resolve(old), target))
+
+    # a new cell drives a new wire of some length, so it takes the next drive where there is one
+    for instance, (master, origin) in list(created.items()):
+        stronger = master.replace("x1_", "x2_")
+        if stronger != master and stronger in sizes:
+            created[instance] = (stronger, origin)
 
     for name, pin, _, target in reconnect:
         print(f"changed endpoint {name}/{pin}, now from {target}")
@@ -501,10 +694,12 @@ def main():
     for _ in range(4):
         for instance in created:
             points = []
+            sinks = []
             for owner, pin, net in connections:
                 if owner != instance:
                     continue
-                if directions.get(created[instance][0], {}).get(pin) == "OUTPUT":
+                output_side = directions.get(created[instance][0], {}).get(pin) == "OUTPUT"
+                if output_side:
                     users = [(user, None) for user, _, other in connections if other == net and user != instance]
                     users += [(name, None) for name, _, _, target in reconnect if target == net]
                 else:
@@ -514,7 +709,12 @@ def main():
                 for user, _ in users:
                     point = targets.get(user) or position_of(user) or port_positions.get(net)
                     if point:
-                        points.append(point)
+                        (sinks if output_side else points).append(point)
+            if points and sinks:
+                # the loads weigh as much as all the drivers together
+                points = [((sum(p[0] for p in points) / len(points) + sum(p[0] for p in sinks) / len(sinks)) / 2,
+                           (sum(p[1] for p in points) / len(points) + sum(p[1] for p in sinks) / len(sinks)) / 2)]
+            points += [] if points else sinks
             if points:
                 targets[instance] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
