@@ -216,20 +216,24 @@ SDC         constraints of each level for the functional and shift modes, the
             flow's variant and, for the partition, the view variant
 =========== =====================================================================
 
-The standard cells and SRAM models are referenced from the ASAP7 kit and are not part of
-the hand-off. The routed databases of both levels stay in the build folder
-(``build/pie_top/place/6_final.odb`` and ``build/pie_pipe/place/6_final.odb``, with
-``6_final.def`` beside each).
+The views are those of release 1.1: the partition after its ingress gate ECO, and the top,
+whose own layout is that of release 1.0, merged with it. The standard cells and SRAM models
+are referenced from the ASAP7 kit and are not part of the hand-off. The routed databases
+stay in the build folder (``build/eco/pie_pipe/place/6_final.odb`` and
+``build/eco/pie_top/place/6_final.odb``, with ``6_final.def`` beside each), and those of
+release 1.0 under ``build/pie_pipe`` and ``build/pie_top``.
+
+The ECO adds 45 ps to the setup that each partition asks on ``in_tvalid`` (251 ps at the
+slow corner) and 38 ps to its ``in_tready`` clock to output, so a chip that timed release
+1.0's views must time release 1.1's again.
 
 Known limits
 ------------
 
 - Every figure on a path, power or drop that touches an SRAM rests on the kit's
   typical-only SRAM views and is an estimate.
-- The mutation score of the top's testbench is 25 of 30 against 26. The five survivors
-  change no output that a test can see: two hold a unit clock gate open, one drops the
-  reset of a register that clears itself, one removes a BIST done pulse that the other
-  engine of the same context store gives in the same cycle, and one needs a tracker state
-  that no input reaches.
-- The ingress unit's clock gate of an enabled pipe stays open while the pipe is idle. The
-  idle workload keeps its root gates closed, so its power figure is not affected.
+- The mutation score of the top's testbench is 25 of 30 against 26. Of the five survivors,
+  one (the reset of a root gate's transfer history) is proved to change no output of the
+  top. Two hold a unit clock gate open, one removes a BIST done pulse that the other engine
+  of the same context store gives in the same cycle, and one needs a tracker state that no
+  simulation reached, and none of these four is proved.

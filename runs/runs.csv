@@ -55,3 +55,7 @@ top_route_24,2026-12-21,79ebf86,pie_top,6_final,0.019,0.000,0.010,,0,7722.3,,571
 release_1_0_pipe,2026-12-21,79ebf86,pie_pipe,signoff,0.058,0.000,0.012,,0,4209.3,59.2,25360,release run on a clean checkout: the partition's layout equals pipe_route_5 figure for figure; whole sign-off run (23 min at -j 8): SIGNOFF PASS with 28 checks
 release_1_0_top,2026-12-21,39647e7,pie_top,signoff,0.010,0.000,0.0017,,0,7722.3,,57132,release run on top_route_24 (76 min at -j 8 beside a CI trial): SIGNOFF OPEN with 28 passed; open: mutants 25 of 30 (pending); IR VDD 1.59% VSS 1.45%
 flat_timing_3,2026-12-21,337b9cc,chip,flat,0.010,0.000,0.002,,,,,,flat timing of the release layouts with both extracted as at sign-off: func slow setup +0.010 ns and fast hold +0.002 ns; boundary +0.066 and +0.014 ns
+pipe_eco_1,2026-12-21,5b43f25+,pie_pipe,6_final,-0.001,-0.001,0.017,,0,4209.4,59.2,25360,ingress gate ECO on release 1.0's routed partition: 3 cells added and 3 removed; the new cells at the middle of their nets' pins left one enable path 1 ps short
+pipe_eco_2,2026-12-21,3005b07,pie_pipe,6_final,0.047,0.000,0.018,,0,4209.4,59.2,25360,new cells between their drivers and loads; signoff PASS with 29 checks (frozen: 3 added 3 removed 15 nets rerouted); the top then missed setup by 52.5 ps on pipe_enable[3] to u_rx3/in_tvalid (431 ps setup in the view)
+pipe_eco_3,2026-12-21,3005b07+,pie_pipe,6_final,0.047,0.000,0.017,,0,4209.5,59.2,25361,in_tvalid joined last by an OR2 on the accepted-beat net: in_tvalid setup 257 ps; the view's minimum period 1017 ps failed the top's min_period check by 17 ps
+pipe_eco_4,2026-12-21,aa92093,pie_pipe,6_final,0.047,0.000,0.018,,0,4209.5,59.2,25361,in_tvalid joined last by an AO21 on the buffered in_tvalid and in_tready, next drive strength: 4 cells added 3 removed 12 nets rerouted; view minimum period 996 ps; top signoff --only slack setup +0.0052 ns hold +0.0017 ns
