@@ -15,6 +15,22 @@ pie_pipe,setup_slack_ns,0.057526
 pie_pipe,synth_cells,20263
 pie_pipe,timed_endpoints,26030
 pie_pipe,wire_length_um,134512
+pie_pipe-eco,bench_descriptor_cycles,7
+pie_pipe-eco,bench_min_direction_gbps,494.66
+pie_pipe-eco,bench_steady_end_ns,5164
+pie_pipe-eco,bench_steady_start_ns,1164
+pie_pipe-eco,cell_area_um2,4209.51
+pie_pipe-eco,core_area_um2,9555.15
+pie_pipe-eco,die_area_um2,9555.15
+pie_pipe-eco,excepted_endpoints,0
+pie_pipe-eco,exceptions,2
+pie_pipe-eco,hold_slack_ns,0.012446
+pie_pipe-eco,period_ns,1
+pie_pipe-eco,power_mw,21.1498
+pie_pipe-eco,setup_slack_ns,0.057478
+pie_pipe-eco,synth_cells,20298
+pie_pipe-eco,timed_endpoints,26030
+pie_pipe-eco,wire_length_um,134673
 pie_top,bench_descriptor_cycles,7
 pie_top,bench_min_direction_gbps,494.66
 pie_top,bench_steady_end_ns,5164
@@ -32,3 +48,20 @@ pie_top,setup_slack_ns,0.009881
 pie_top,synth_cells,31298
 pie_top,timed_endpoints,46562
 pie_top,wire_length_um,809655
+pie_top-eco,bench_descriptor_cycles,7
+pie_top-eco,bench_min_direction_gbps,494.66
+pie_top-eco,bench_steady_end_ns,5164
+pie_top-eco,bench_steady_start_ns,1164
+pie_top-eco,cell_area_um2,7722.28
+pie_top-eco,core_area_um2,126061
+pie_top-eco,die_area_um2,126095
+pie_top-eco,excepted_endpoints,9866
+pie_top-eco,exceptions,12
+pie_top-eco,hold_slack_ns,0.001708
+pie_top-eco,max_delays_ns,6
+pie_top-eco,period_ns,1
+pie_top-eco,power_mw,220.092
+pie_top-eco,setup_slack_ns,0.005241
+pie_top-eco,synth_cells,31298
+pie_top-eco,timed_endpoints,46562
+pie_top-eco,wire_length_um,809655
