@@ -59,3 +59,5 @@ pipe_eco_1,2026-12-21,5b43f25+,pie_pipe,6_final,-0.001,-0.001,0.017,,0,4209.4,59
 pipe_eco_2,2026-12-21,3005b07,pie_pipe,6_final,0.047,0.000,0.018,,0,4209.4,59.2,25360,new cells between their drivers and loads; signoff PASS with 29 checks (frozen: 3 added 3 removed 15 nets rerouted); the top then missed setup by 52.5 ps on pipe_enable[3] to u_rx3/in_tvalid (431 ps setup in the view)
 pipe_eco_3,2026-12-21,3005b07+,pie_pipe,6_final,0.047,0.000,0.017,,0,4209.5,59.2,25361,in_tvalid joined last by an OR2 on the accepted-beat net: in_tvalid setup 257 ps; the view's minimum period 1017 ps failed the top's min_period check by 17 ps
 pipe_eco_4,2026-12-21,aa92093,pie_pipe,6_final,0.047,0.000,0.018,,0,4209.5,59.2,25361,in_tvalid joined last by an AO21 on the buffered in_tvalid and in_tready, next drive strength: 4 cells added 3 removed 12 nets rerouted; view minimum period 996 ps; top signoff --only slack setup +0.0052 ns hold +0.0017 ns
+release_1_1_pipe,2026-12-21,46d380b,pie_pipe,signoff,0.057,0.000,0.012,,0,4209.5,59.2,25361,release 1.1 run on a clean checkout: release 1.0's layouts rebuilt (figure for figure) and the ingress gate ECO on the partition; pie_pipe-eco sign-off (24 min at -j 8): SIGNOFF PASS with 29 checks; frozen 4 added 3 removed 0 resized 0 moved 17 nets rerouted
+release_1_1_top,2026-12-21,46d380b,pie_top,signoff,0.005,0.000,0.0017,,0,7722.3,,57132,release 1.1 run: release 1.0's top layout holding the ECO'd partition; pie_top-eco sign-off (86 min at -j 8 beside the layout checks): SIGNOFF OPEN with 29 passed; open: mutants 25 of 30 (pending); frozen netlist/ports/clock tree 0 changes; flat timing boundary setup +0.012 ns
