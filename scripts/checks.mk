@@ -191,6 +191,19 @@ check-power: $(CHECK_MODELS)
 check-power-bad:
 	$(call bad_case,power,python3 $(CHECK_SCRIPTS)/power.py --table tests/cases/power_idle_high.tsv,idle standard-cell power)
 
+# power of enabled idle pipes with their root gates held open, on the final views of release
+# 1.0 and of the ECO: a measurement of what the ingress gate ECO saves, not a pass or fail
+GATE_POWER_VIEWS = --$(1)-pipe-netlist $(2)/pie_pipe/final/pie_pipe.v --$(1)-pipe-db $(2)/pie_pipe/final/pie_pipe.def \
+    --$(1)-pipe-spef $(2)/pie_pipe/final/pie_pipe.spef --$(1)-top-netlist $(2)/pie_top/final/pie_top.v \
+    --$(1)-top-db $(2)/pie_top/final/pie_top.def --$(1)-top-spef $(2)/pie_top/final/pie_top.spef \
+    --$(1)-partition-lib $(2)/pie_pipe/views/pie_pipe_typical.lib --$(1)-partition-lef $(2)/pie_pipe/views/pie_pipe.lef
+.PHONY: gate-power
+gate-power: $(CHECK_MODELS) $(foreach dir,$(BUILD) $(ECO),$(dir)/pie_pipe/final/pie_pipe.spef \
+		$(dir)/pie_pipe/views/pie_pipe.lef $(dir)/pie_top/final/pie_top.spef)
+	$(call check_log,gate_power,python3 $(CHECK_SCRIPTS)/gate_power.py $(call GATE_POWER_VIEWS,base,$(BUILD)) \
+	    $(call GATE_POWER_VIEWS,eco,$(ECO)) --models $(CHECK_MODELS) --threads $(CHECK_THREADS) \
+	    --session '$(CHECK_POWER_SESSION)' --work $(CHECK_DIR)/gate_power)
+
 # static IR drop of both levels at 1.25 times full-load power
 check-ir:
 	$(call check_log,ir,python3 $(CHECK_SCRIPTS)/ir_budget.py --partition-report $(CHECK_PIPE_REPORT) \

@@ -135,19 +135,23 @@ def record(binary, workload, work, timeout):
         if bench_window(handle.read(), workload) != (begin, end):
             raise PowerError("%s: the recorded run took another window" % workload)
 
+    window = os.path.join(work, workload + "_window.saif")
+    window_saif(saif, begin, end, window, workload)
+    return window, begin / 1000.0, end / 1000.0
+
+
+def window_saif(saif, begin, end, window, label):
     # the recorder counts from time zero with every signal low: start the counts at the window
     with open(saif) as handle:
         text = handle.read()
     if "(DURATION %d)" % end not in text:
-        raise PowerError("%s: %s does not end at %d ps" % (workload, saif, end))
+        raise PowerError("%s: %s does not end at %d ps" % (label, saif, end))
     text = text.replace("(DURATION %d)" % end, "(DURATION %d)" % (end - begin), 1)
     text = re.sub(r"\(T0 (\d+)\)", lambda match: "(T0 %d)" % (int(match.group(1)) - begin), text)
     if re.search(r"\(T0 -", text):
-        raise PowerError("%s: a signal was low for less than the time before the window" % workload)
-    window = os.path.join(work, workload + "_window.saif")
+        raise PowerError("%s: a signal was low for less than the time before the window" % label)
     with open(window, "w") as handle:
         handle.write(text)
-    return window, begin / 1000.0, end / 1000.0
 
 
 def analyse(args, work, level, saif, scopes, liberty):

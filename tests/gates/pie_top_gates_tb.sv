@@ -176,6 +176,7 @@ module pie_top_gates_tb;
     // edges in a window; a change to 1 from 0 or from unknown counts
     bit counting = 0;
     int core_edges = 0;
+    longint window_begin_ps = 0;
     int gate_edges [GATE_COUNT];
     int gate_unknown [GATE_COUNT];
     int pipe_edges [PIPE_COUNT];
@@ -226,6 +227,7 @@ module pie_top_gates_tb;
         busy_cycles = 0;
         @(negedge clk);
         counting = 1;
+        window_begin_ps = longint'($realtime * 1000.0);
     endtask
 
     // Every partition clock must run in each window. In reset every unit gate must run as
@@ -233,6 +235,8 @@ module pie_top_gates_tb;
     task automatic end_window(string name, bit reset, bit idle);
         @(negedge clk);
         counting = 0;
+        // the window's bounds, for activity recorded over it
+        $display("GATES window %s from %0d to %0d ps", name, window_begin_ps, longint'($realtime * 1000.0));
         $display("GATES window %s: %0d core clock edges, %0d cycles with traffic or APB", name, core_edges,
                  busy_cycles);
         if (idle && busy_cycles != 0)
