@@ -212,7 +212,27 @@ By level at full load, with the SRAMs' estimates: ``pie_pipe`` 12.231 mW, ``pie_
 from the ECO, as the plan expects: at full load every ingress is busy, and in the idle and
 two-pipe workloads the idle pipes' root gates are closed, so their unit gates see no clock.
 The gain is in an enabled pipe left idle with its root gate open, which the unit gate check
-shows as 500 fewer edges a pipe in 500 cycles; its power was not measured.
+shows as 500 fewer edges a pipe in 500 cycles.
+
+After the run, ``make gate-power`` (commit 78157ad) measured that case on this build: the unit
+gate bench's idle window of 500 cycles after traffic, with every root gate held open by the
+gate override, recorded on the final netlists of release 1.0 and of the ECO, and analysed as
+``check-power`` analyses the workloads (typical corner, extracted wires, every pin annotated).
+
+============== ================ =============== ============ ============
+release        unit gate edges  each pipe (mW)  top (mW)     chip (mW)
+============== ================ =============== ============ ============
+1.0            4,000            1.196 to 1.197  11.645       21.216
+1.1 (ECO)      0                0.085 to 0.086  11.645       12.329
+============== ================ =============== ============ ============
+
+The ECO saves 1.111 mW of standard-cell power in each such pipe, 8.89 mW for the chip: the
+ingress gate sits at the root of the partition's tree and clocks the ingress unit's
+registers, its 16-beat FIFO among them. In normal operation a root gate closes a few cycles after its
+pipe goes idle, so the saving applies while the override holds the root gates open, and in
+the cycles an open root gate stays open after traffic. The measurement judges nothing; it
+fails only when a step cannot run or an input is missing (seen with the release 1.0 SPEF not
+yet copied to its final folder).
 
 Bad cases
 ---------

@@ -58,7 +58,7 @@ netlists, DEFs and extracted wires.
 | idle standard-cell power | at most 15% of full load | 9.59% (12.1 of 125.9 mW of standard cells, typical corner) | check-power with extracted wires in release_1_1 (46d380b) |
 | two-pipe standard-cell power | at most 35% of full load | 31.79% (40.0 of 125.9 mW) | check-power in release_1_1 (46d380b) |
 | flops behind a clock gate | at least 90% | 91.92% over the chip (pie_pipe 99.9%, pie_top alone 50.8%) | check-cells in release_1_1 (46d380b) |
-| unit clock gates of an idle pipe | each unit gate open only while its unit works (the plan, Clock gating) | 0 edges of all 64 unit gates in 1,000 idle cycles with the root gates held open (release 1.0: 500 edges a pipe in 500 cycles, at the ingress gate) | check-gates in release_1_1 (46d380b); check-gates-bad on the release 1.0 netlists and RTL, run on the release build after the release run |
+| unit clock gates of an idle pipe | each unit gate open only while its unit works (the plan, Clock gating) | 0 edges of all 64 unit gates in 1,000 idle cycles with the root gates held open (release 1.0: 500 edges a pipe in 500 cycles, at the ingress gate); with the root gates held open, 0.085 mW of standard cells a pipe against 1.196 in release 1.0 | check-gates in release_1_1 (46d380b); check-gates-bad on the release 1.0 netlists and RTL, and gate-power (78157ad), run on the release build after the release run |
 | SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram in release_1_1 (46d380b) |
 | static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17%; pie_top VDD 1.59%, VSS 1.45% at full load (1.99% and 1.82% at 1.25 x); both levels summed at 1.25 x: 2.21% on the worse rail | sign-off runs and check-ir in release_1_1 (46d380b) |
 | descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run in release_1_1 (46d380b) |
@@ -117,8 +117,9 @@ Open:
   evidence, and does not claim a fault of the command.
 - The BIST term of the new ingress enable clears a pipe's chain flag before BIST; its loss
   shows at no port, so no test catches it (run record ingress_gate_eco).
-- The three workloads gain no power from the ECO (their idle pipes' root gates are closed);
-  the power saved in an enabled idle pipe with its root gate open was not measured.
+- The three workloads of the specification gain no power from the ECO, since their idle
+  pipes' root gates are closed. The gain is in an enabled idle pipe whose root gate is held
+  open: 1.11 mW a pipe, 8.89 mW for the chip (`make gate-power`, run record release_1_1).
 - Figures that rest on the typical-only SRAM views are estimates.
 
 ## Release 1.0
@@ -182,7 +183,8 @@ configurations, and `make checks CHECK_RELEASE=base` runs the checks on them. Ot
 `make synth-pipe`, `make synth-top`, `make place-pipe`, `make route-pipe`, `make gds-pipe`,
 `make views`, `make place-top`, `make gds-top`, `make top-views`, `make eco-src`,
 `make eco-synth`, `make eco-patch`, `make eco-pipe`, `make eco-views`, `make eco-top`,
-`make sim`, `make eq-pipe`, `make check-mutant-proofs`, `make pictures`. `build/` may be a
+`make sim`, `make eq-pipe`, `make check-mutant-proofs`, `make gate-power` (the power of idle
+pipes with open root gates in release 1.0 and in the ECO), `make pictures`. `build/` may be a
 link to a folder elsewhere. Layouts are built at 8 threads (`NUM_CORES=8`, the default), as
 those in the table were, and a run repeats exactly at the same count.
 
