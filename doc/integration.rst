@@ -137,12 +137,12 @@ Power
 The block has one supply, VDD, and ground, VSS. Its M8 and M9 mesh is fed from bumps at a
 50 um pitch on each rail, with the two rails' bumps offset by 25 um in both directions:
 
-========= ================================================= ========
-rail      bump sites (um)                                   count
-========= ================================================= ========
-VDD       x = 17, 67, 117, 167 and y = 14 + 50j, j = 0 to 11  48
-VSS       x = 42, 92, 142, 192 and y = 39 + 50j, j = 0 to 11  48
-========= ================================================= ========
+========= ==================================================== ========
+rail      bump sites (um)                                      count
+========= ==================================================== ========
+VDD       x = 17, 67, 117, 167 and y = 14 + 50j, j = 0 to 11   48
+VSS       x = 42, 92, 142, 192 and y = 39 + 50j, j = 0 to 11   48
+========= ==================================================== ========
 
 The chip's bump map must place a bump of the right rail on each of these sites, each a pad
 of about 16 um. They are the block's VDD and VSS pins on M9 in its LEF and the sources of

@@ -319,7 +319,7 @@ after a core reset                           If the core had already written a k
                                              the reset, the entry holds either the whole old
                                              or the whole new value, the same in both copies,
                                              and software must write it again
-BIST start while BIST runs, a pipe is       refused: BIST_STATUS[2] is set, the access
+BIST start while BIST runs, a pipe is        refused: BIST_STATUS[2] is set, the access
 enabled, or any pipe was not idle in the     itself completes without error
 cycle before (see below)
 CTRL or KEY_WRITE while BIST runs            ``apb_pslverr`` and no effect

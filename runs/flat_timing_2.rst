@@ -6,14 +6,14 @@ Flat timing of the final layouts
 ``flat_timing_1``. Every loaded net was annotated, eight partition copies each with its own
 SPEF, and no slack was negative.
 
-====== ====== ========= ======== ================== =================
-mode   corner setup     hold     boundary setup     boundary hold
-====== ====== ========= ======== ================== =================
+====== ====== ========= ========= ================== =================
+mode   corner setup     hold      boundary setup     boundary hold
+====== ====== ========= ========= ================== =================
 func   slow   +0.014 ns +0.013 ns +0.030 ns          +0.042 ns
 func   fast   +0.213 ns +0.007 ns +0.494 ns          +0.018 ns
 shift  slow   +0.215 ns +0.013 ns +8.760 ns          +0.042 ns
 shift  fast   +0.324 ns +0.007 ns +9.224 ns          +0.018 ns
-====== ====== ========= ======== ================== =================
+====== ====== ========= ========= ================== =================
 
 At the slow corner in functional mode the worst path across the boundary runs from a
 partition's ``in_tready`` register into the top's input slice (+29.6 ps); top to partition

@@ -1,5 +1,5 @@
 Ingress gate ECO on the routed partition
-=======================================
+========================================
 
 Release 1.0 left the ingress unit's clock gate open in every idle cycle of an enabled pipe
 whose root gate is open, because its enable counted ``in_tready``. The unit gate check

@@ -44,7 +44,7 @@ core_clk endpoints failing setup       58           0            0
 worst apb_clk setup slack (ns)         not read     not read     +0.025
 worst hold slack, ideal clock (ns)     -0.011       +0.001       +0.009
 standard cells                         52,776       52,378       50,223
-tracks over derated capacity          23,550       8,516        12,247
+tracks over derated capacity           23,550       8,516        12,247
 edges over their raw track count       2            0            4
 ====================================== ============ ============ ============
 

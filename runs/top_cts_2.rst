@@ -11,7 +11,7 @@ the root gates of one row, 95 um away. All eight paths to the root gates had the
 cells and lengths. Two ways of hanging the rest of the tree on it were tried.
 
 Taps as the roots of the tree (``cts1``, ``cts2``)
-------------------------------------------------
+--------------------------------------------------
 
 Every sink went to the tap of its side and row, and the tree was built on the tap nets
 (``-clk_nets``). The tree builder then built only the nets it was given: the nets behind
@@ -23,25 +23,25 @@ registers behind the gates lay up to 370 ps from the partitions::
   worst slack min -377.03
 
 Trunk to the root gates only (``cts3``, ``r15``)
-----------------------------------------------
+------------------------------------------------
 
 The root gates went to the taps, the top's own sinks stayed on the pin's net, and the tree
 builder balanced them against the partitions behind the trunk as before. It also put a
 BUFx24 between the pin and the trunk and two inverters into the spine centre's net, and
 the root gates' enable paths, now given less time, took up to four skew buffers each.
 
-=============================================== ============ ============ ============
-figure (slow corner, placement estimates,       tree         trunk, same  trunk, whole
-after the tree and its setup repair)            builder's    placement    flow
-                                                (top_route_14) (cts3)     (r15)
-=============================================== ============ ============ ============
-top registers, mean latency (ps)                602.9        567.5        615.4
-partition clock pins, mean latency (ps)         421.8        410.7        406.4
-partition clock pins, spread (ps)               361 to 489   337 to 467   380 to 449
-skew buffers ahead of the root gates            not read     18           6
-clock tree cells                                1,246        1,668        1,345
-worst setup after the repair in the hook (ps)   not read     +39          +11
-=============================================== ============ ============ ============
+=============================================== ============== ============== ==============
+figure (slow corner, placement estimates,       tree           trunk, same    trunk, whole
+after the tree and its setup repair)            builder's      placement      flow
+                                                (top_route_14) (cts3)         (r15)
+=============================================== ============== ============== ==============
+top registers, mean latency (ps)                602.9          567.5          615.4
+partition clock pins, mean latency (ps)         421.8          410.7          406.4
+partition clock pins, spread (ps)               361 to 489     337 to 467     380 to 449
+skew buffers ahead of the root gates            not read       18             6
+clock tree cells                                1,246          1,668          1,345
+worst setup after the repair in the hook (ps)   not read       +39            +11
+=============================================== ============== ============== ==============
 
 In ``r15`` the trunk reached the taps at 346 ps (slow corner, late, placement estimate),
 where the tree builder's own trunk had reached the root gates at 275 ps in ``top_route_14``

@@ -48,7 +48,7 @@ Drop at full load, worst in each strip and passage (mV; the limit is 13.3 mV, 1.
 ============ ===================================== ========= ========= ========= ========= ========= ======
 layout       grid change                           bottom    channel 1 channel 2 channel 3 top       worst
 ============ ===================================== ========= ========= ========= ========= ========= ======
-**VSS, west strip**
+**VSS**      **west strip**
 top_route_14 bundles of five under the bumps       10.6      15.6      14.6      13.9      3.4       2.23%
 top_route_17 a passage takes the other rail's      7.7       12.8      15.0      16.8      3.6       2.40%
              nearest bundle strap
@@ -58,7 +58,7 @@ top_route_19 the two rails' straps alternate       8.6       14.7      14.8     
              every 5 um on M8 and M9
 top_route_20 and an M5 pair at the strip's inner   6.7       9.4       10.1      10.2      3.9       1.45%
              edge
-**VDD, east strip**
+**VDD**      **east strip**
 top_route_14                                       5.1       11.0      9.7       11.5      6.2       1.64%
 top_route_17                                       5.9       10.8      9.5       8.7       4.6       1.54%
 top_route_18                                       5.7       9.1       9.2       9.5       4.7       1.47%
