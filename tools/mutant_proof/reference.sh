@@ -15,7 +15,7 @@ for side in gold gate; do
     gatesyn ref --top "$top" \
         --lib "$library/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
         --lib "$library/fakeram_256x64.lib" --lib "$library/fakeram_256x128.lib" \
-        $(for box in $boxes mutant_proof_reset; do printf -- '--blackbox %s ' "$box"; done) \
+        $(for box in $boxes mutant_proof_reset mutant_proof_assumption; do printf -- '--blackbox %s ' "$box"; done) \
         --findings "$folder/$side.findings" -o "$folder/$side.v" $(cat "$folder/$side.f") \
         > "$folder/$side.log" 2>&1 || { tail -n 20 "$folder/$side.log"; exit 1; }
 done
