@@ -284,15 +284,16 @@ flat-timing-bad: $(FLAT_PIPE_SPEF) $(FLAT_TOP_SPEF)
 	$(call bad_case,flat_timing,$(call flat_session,func,slow,tests/cases/pie_top_func_tight.sdc,$(CHECK_DIR)/bad/flat_timing); \
 	    $(call flat_verdict,$(CHECK_DIR)/bad/flat_timing,func_slow),flat func slow: boundary_setup_ns -[0-9.]+ is negative)
 
-# survivors of the top's mutant draw against the RTL, under the reset rule of the interface
+# survivors of the top's mutant draw against the ECO's RTL, under the reset rule of the interface
 .PHONY: check-mutant-proofs check-mutant-proofs-bad
-MUTANT_PROOF = python3 $(CHECK_SCRIPTS)/mutant_proofs.py --reference 'sh tools/mutant_proof/reference.sh'
+MUTANT_PROOF = python3 $(CHECK_SCRIPTS)/mutant_proofs.py --reference 'sh tools/mutant_proof/reference.sh' --rtl $(CHECK_RTL)
 
-check-mutant-proofs:
-	$(call check_log,mutant_proofs,$(MUTANT_PROOF) --work $(CHECK_DIR)/mutant_proofs)
+check-mutant-proofs: $(ECO_SRC)/applied
+	$(call check_log,mutant_proofs,$(MUTANT_PROOF) --jobs 5 --work $(CHECK_DIR)/mutant_proofs)
 
-# caught mutants through the same proofs
-check-mutant-proofs-bad:
-	$(call bad_case,mutant_proofs,$(MUTANT_PROOF) --set caught --work $(CHECK_DIR)/bad/mutant_proofs,^2 of 2 mutants not proved)
-	grep -q '^mutant 22 at pie_top: outputs differ' $(CHECK_DIR)/bad/mutant_proofs.log
-	grep -q '^mutant 14 at pie_top: outputs differ' $(CHECK_DIR)/bad/mutant_proofs.log
+# caught mutants through the same proofs, at least one for each proof
+check-mutant-proofs-bad: $(ECO_SRC)/applied
+	$(call bad_case,mutant_proofs,$(MUTANT_PROOF) --set caught --jobs 6 --work $(CHECK_DIR)/bad/mutant_proofs,^6 of 6 mutants not proved)
+	for case in '22 at pie_top' '14 at pie_top' '10 at pie_pipe' '7 at pie_pipe' '2 at pie_pipe' '95 at pie_tracker'; do \
+	    grep -q "^mutant $$case: outputs differ" $(CHECK_DIR)/bad/mutant_proofs.log || { echo "mutant $$case: no difference found"; exit 1; }; \
+	done

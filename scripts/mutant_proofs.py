@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -42,7 +43,7 @@ def open_instance(folder, instance):
 
 # The reset port of the proof's top becomes a request, and the reset rule holds every reset
 # that it makes for at least four cycles.
-def add_reset_rule(folder, top, reset):
+def add_reset_rule(folder, top, reset, assumption=None):
     for path in folder.glob("*.sv"):
         text = path.read_text()
         header = re.search(rf"^module {top}\b.*?^\);\n", text, re.S | re.M)
@@ -59,6 +60,11 @@ def add_reset_rule(folder, top, reset):
             f"        .request_n ({reset}_request),\n"
             f"        .rst_n     ({reset})\n"
             f"    );\n")
+    if assumption:
+        rule += (f"\n    mutant_proof_assumption u_assumption_rule (\n"
+                 f"        .clk   (clk),\n"
+                 f"        .holds ({assumption})\n"
+                 f"    );\n")
     path.write_text(text[:header.start()] + ports + rule + text[header.end():])
 
 
@@ -185,7 +191,7 @@ def yosys_miter(folder, top, boxes, rule, constants):
         f"read_verilog -icells {folder}/gate.v", f"rename {top} gate",
         "hierarchy -check", "proc", "rename -hide w:_*", *held,
         f"expose -evert {boxed}", "check -assert gold gate",
-        "miter -equiv -flatten -ignore_gold_x gold gate miter", "hierarchy -top miter", "flatten",
+        "miter -equiv -flatten -make_outcmp -ignore_gold_x gold gate miter", "hierarchy -top miter", "flatten",
         "memory_collect", "memory_map", "async2sync", "dffunmap", "techmap", "setundef -zero", "aigmap",
         "opt_clean", "stat",
         f"write_aiger -zinit -ascii -symbols -map {folder}/miter.map {folder}/miter.aag",
@@ -198,19 +204,25 @@ def yosys_miter(folder, top, boxes, rule, constants):
 
 # Both copies power up in one free state: each register of the mutated copy takes the
 # start value of the original's register of its name.
-def couple_starts(folder, start_mode):
+def couple_starts(folder, start_mode, assumed):
     lines = (folder / "miter.aag").read_text().split("\n")
     maximum, inputs, latches, outputs, ands = map(int, lines[0].split()[1:6])
     literal = [int(line) for line in lines[1:1 + inputs]]
     start = {}
     named = set()
-    age = {}
+    compared = None
+    broken = None
+    output_names = {}
     for line in (folder / "miter.map").read_text().splitlines():
         field = line.split()
+        if field[0] == "output":
+            output_names[int(field[1])] = field[3]
         if field[0] == "input":
             named.add(int(field[1]))
-        if field[0] == "latch" and field[3] == "gold.u_reset_rule.age":
-            age[int(field[2])] = 2 * (inputs + 1 + int(field[1]))
+        if field[0] == "latch" and field[3] == "gold.u_reset_rule.compared":
+            compared = 2 * (inputs + 1 + int(field[1]))
+        if field[0] == "latch" and field[3] == "gold.u_assumption_rule.broken":
+            broken = 2 * (inputs + 1 + int(field[1]))
         if field[0] == "init" and field[3][:5] in ("gold.", "gate."):
             start[(field[3][:4], field[3][5:], int(field[2]))] = int(field[1])
     replaced = {}
@@ -234,16 +246,25 @@ def couple_starts(folder, start_mode):
     output_lines = [mapped(lines[position + k]) for k in range(outputs)]
     position += outputs
     and_lines = [list(map(int, lines[position + k].split())) for k in range(ands)]
-    symbols = [line for line in lines[position + ands:] if line[:1] in ("i", "l", "o")]
+    symbols = [line for line in lines[position + ands:] if line[:1] in ("i", "l")]
 
-    # outputs count from the fifth cycle, once the first reset has been applied for four
-    if sorted(age) != [0, 1, 2] or outputs != 1:
-        raise SystemExit(f"{folder}: the miter has no single output or no reset rule")
-    window = [(age[2], age[1] ^ 1), (2 * (maximum + 1), age[0] ^ 1), (2 * (maximum + 2), output_lines[0])]
-    and_lines += [[2 * (maximum + 1 + index), first, second] for index, (first, second) in enumerate(window)]
-    output_lines = [2 * (maximum + 3)]
-    maximum += 3
-    ands += 3
+    # outputs count once the reset rule's compared flag is set; the comparison of each output
+    # pair is kept apart to name the outputs of a counterexample
+    trigger = [index for index, name in output_names.items() if name == "trigger"]
+    if compared is None or len(trigger) != 1:
+        raise SystemExit(f"{folder}: the miter has no single trigger or no reset rule")
+    pairs = [(output_names[index], output_lines[index]) for index in sorted(output_names) if index != trigger[0]]
+    and_lines.append([2 * (maximum + 1), compared, output_lines[trigger[0]]])
+    maximum += 1
+    ands += 1
+    if assumed:
+        if broken is None:
+            raise SystemExit(f"{folder}: the miter has no assumption flag")
+        and_lines.append([2 * (maximum + 1), broken ^ 1, 2 * maximum])
+        maximum += 1
+        ands += 1
+    output_lines = [2 * maximum]
+    outputs = 1
 
     data = bytearray(f"aig {maximum} {inputs} {latches} {outputs} {ands}\n".encode())
     for field in latch_lines:
@@ -261,22 +282,104 @@ def couple_starts(folder, start_mode):
             data.append(delta)
     data += ("\n".join(symbols) + "\n").encode()
     (folder / "miter.aig").write_bytes(bytes(data))
-    return len(replaced)
+    model = {"inputs": inputs, "latches": [(mapped(field[1]), int(field[2]) if len(field) > 2 else 0)
+                                           for field in latch_lines],
+             "ands": [(left, mapped(first), mapped(second)) for left, first, second in and_lines],
+             "property": output_lines[0], "pairs": pairs}
+    return len(replaced), model
 
 
-def prove(folder, seconds):
-    command = f"read_aiger {folder}/miter.aig; print_stats; &get; &scorr -F 6; &put; print_stats; pdr -T {seconds}"
+# The proof's counterexample, simulated on the miter, gives the output pairs that differ.
+# Registers start from zero there, since start values are inputs.
+def differing_outputs(folder, model):
+    path = folder / "cex.txt"
+    if not path.exists():
+        return ["(the proof wrote no counterexample)"]
+    rows = [line.strip() for line in path.read_text().splitlines()]
+    frames = [row for row in rows if len(row) == model["inputs"] and set(row) <= {"0", "1"}]
+    value = {0: 0}
+
+    def get(literal):
+        return value[literal & ~1] ^ (literal & 1)
+
+    state = [start for _, start in model["latches"]]
+    found = []
+    for step, bits in enumerate(frames):
+        for index, bit in enumerate(bits):
+            value[2 * (index + 1)] = int(bit)
+        for index, bit in enumerate(state):
+            value[2 * (model["inputs"] + 1 + index)] = bit
+        for left, first, second in model["ands"]:
+            value[left] = get(first) & get(second)
+        if get(model["property"]):
+            found = [f"frame {step}: {name}" for name, literal in model["pairs"] if get(literal) == 0]
+            break
+        state = [get(following) for following, _ in model["latches"]]
+    return found or ["(the counterexample did not replay)"]
+
+
+def prove(folder, seconds, reduction, engine):
+    # pdr after register correspondence, or the sequential equivalence engine that adds
+    # retiming, induction and interpolation
+    if engine == "dprove":
+        search = "dprove -v"
+    else:
+        search = f"&get; &scorr -F 6; &put; {reduction}print_stats; pdr -T {seconds}"
+    command = f"read_aiger {folder}/miter.aig; print_stats; {search}; write_cex -a {folder}/cex.txt"
     try:
-        run = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True, timeout=seconds + 300)
+        run = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True, timeout=seconds + 300,
+                             cwd=folder)
         log = run.stdout + run.stderr
     except subprocess.TimeoutExpired as expired:
         log = (expired.stdout or b"").decode() + "\ntimed out\n"
     (folder / "proof.log").write_text(log)
-    if re.search(r"^Property proved\.", log, re.M):
+    if re.search(r"^(Property proved\.|Networks are equivalent\.)", log, re.M):
         return "proved equivalent", log
     if re.search(r"was asserted in frame \d+", log):
         return "outputs differ", log
     return "undecided", log
+
+
+def run_mutant(mutant, proof, arguments, work, rule):
+    folder = work / f"mutant{mutant['number']}"
+    for side, edits in (("gold", []), ("gate", mutant.get("edit", []))):
+        copy = folder / side
+        edit_copy(Path(arguments.rtl), copy, edits)
+        if "open" in proof:
+            open_instance(copy, proof["open"])
+        add_reset_rule(copy, proof["top"], proof["reset"], proof.get("assume"))
+        sources = sorted(str(path) for path in copy.glob("*.sv")) + [str(rule)]
+        (folder / f"{side}.f").write_text("\n".join(sources) + "\n")
+
+    run = subprocess.run(arguments.reference.split() + [str(folder), proof["top"], " ".join(proof["boxes"])],
+                         capture_output=True, text=True)
+    if run.returncode != 0:
+        raise SystemExit(f"mutant {mutant['number']}: the flat copies failed: {run.stdout}{run.stderr}")
+    if (folder / "gold.v").read_text() == (folder / "gate.v").read_text():
+        raise SystemExit(f"mutant {mutant['number']}: the edit changed nothing")
+    enables = [gates_to_enables(folder / f"{side}.v", proof["clocks"]) for side in ("gold", "gate")]
+    for side in ("gold", "gate"):
+        clears_to_logic(folder / f"{side}.v")
+    yosys_miter(folder, proof["top"], proof["boxes"], rule, proof["constants"])
+    start = proof.get("start", arguments.start)
+    coupled, model = couple_starts(folder, start, "assume" in proof)
+    reduction = "".join(f"{command}; " for command in proof.get("reduce", []))
+    verdict, log = prove(folder, proof.get("seconds", arguments.seconds), reduction, proof.get("engine", "pdr"))
+    differing = differing_outputs(folder, model) if verdict == "outputs differ" else []
+
+    held = ", ".join(f"{name} = {value}" for name, value in proof["constants"].items()) or "none"
+    power_up = "one free state in both copies" if start == "free" else "all registers zero"
+    lines = [f"mutant {mutant['number']} at {proof['top']}: {verdict}",
+             f"    {mutant['change']}",
+             f"    cut out: {', '.join(proof['boxes']) or 'nothing'}; held: {held}; power-up: {power_up}",
+             f"    clock gates taken as enables {enables[0]} and {enables[1]}, start values set {coupled}"]
+    if "assume" in proof:
+        lines.append(f"    assumed of the inputs in every cycle: {proof['assume']}")
+    for line in log.splitlines():
+        if re.search(r"i/o =|Property proved|was asserted|Reached|timed out|Time =|^Networks are|^K-step", line):
+            lines.append(f"    {line.strip()}")
+    lines += [f"    differs at {line}" for line in differing[:12]]
+    return verdict, lines
 
 
 def main():
@@ -288,9 +391,10 @@ def main():
     parser.add_argument("--only", type=int, nargs="*", help="mutant numbers")
     parser.add_argument("--work", required=True)
     parser.add_argument("--reference", required=True, help="command that writes the flat copies of a folder")
-    parser.add_argument("--seconds", type=int, default=900, help="time limit of each proof")
+    parser.add_argument("--seconds", type=int, default=900, help="time limit of each proof, unless its case sets one")
     parser.add_argument("--start", choices=["free", "zero"], default="free",
-                        help="power-up state: one free state in both copies, or all registers zero")
+                        help="power-up state unless a case sets one: one free state in both copies, or all zero")
+    parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side")
     arguments = parser.parse_args()
 
     cases = tomllib.loads(Path(arguments.cases).read_text())
@@ -303,46 +407,17 @@ def main():
     work = Path(arguments.work).resolve()
     shutil.rmtree(work, ignore_errors=True)
     rule = Path(arguments.rule).resolve()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(lambda mutant: run_mutant(mutant, cases["proof"][mutant["proof"]], arguments, work, rule),
+                                mutants))
     missed = 0
-    for mutant in mutants:
-        proof = cases["proof"][mutant["proof"]]
-        folder = work / f"mutant{mutant['number']}"
-        for side, edits in (("gold", []), ("gate", mutant.get("edit", []))):
-            copy = folder / side
-            edit_copy(Path(arguments.rtl), copy, edits)
-            if "open" in proof:
-                open_instance(copy, proof["open"])
-            add_reset_rule(copy, proof["top"], proof["reset"])
-            sources = sorted(str(path) for path in copy.glob("*.sv")) + [str(rule)]
-            (folder / f"{side}.f").write_text("\n".join(sources) + "\n")
-
-        run = subprocess.run(arguments.reference.split() + [str(folder), proof["top"], " ".join(proof["boxes"])],
-                             capture_output=True, text=True)
-        if run.returncode != 0:
-            raise SystemExit(f"mutant {mutant['number']}: the flat copies failed: {run.stdout}{run.stderr}")
-        if (folder / "gold.v").read_text() == (folder / "gate.v").read_text():
-            raise SystemExit(f"mutant {mutant['number']}: the edit changed nothing")
-        enables = [gates_to_enables(folder / f"{side}.v", proof["clocks"]) for side in ("gold", "gate")]
-        for side in ("gold", "gate"):
-            clears_to_logic(folder / f"{side}.v")
-        yosys_miter(folder, proof["top"], proof["boxes"], rule, proof["constants"])
-        coupled = couple_starts(folder, arguments.start)
-        verdict, log = prove(folder, arguments.seconds)
-
-        print(f"mutant {mutant['number']} at {proof['top']}: {verdict}")
-        print(f"    {mutant['change']}")
-        held = ", ".join(f"{name} = {value}" for name, value in proof["constants"].items()) or "none"
-        print(f"    cut out: {', '.join(proof['boxes']) or 'nothing'}; held: {held}")
-        print(f"    clock gates taken as enables {enables[0]} and {enables[1]}, start values set {coupled}")
-        for line in log.splitlines():
-            if re.search(r"i/o =|Property proved|was asserted|Reached|timed out|Time =", line):
-                print(f"    {line.strip()}")
+    for verdict, lines in results:
+        print("\n".join(lines))
         if verdict != "proved equivalent":
             missed += 1
 
-    start = "one free power-up state in both copies" if arguments.start == "free" else "all registers zero at power-up"
-    print(f"assumed: {start}, the reset asserted in the first four cycles and every later reset held for at least "
-          "four, outputs compared from the fifth cycle")
+    print("assumed: the reset asserted in the first four cycles and every later reset held for at least four, "
+          "outputs compared from the ninth cycle, the fifth edge after the first reset can end")
     if missed:
         print(f"{missed} of {len(mutants)} mutants not proved equivalent")
         return 1
