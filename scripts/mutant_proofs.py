@@ -366,6 +366,8 @@ def run_mutant(mutant, proof, arguments, work, rule):
     reduction = "".join(f"{command}; " for command in proof.get("reduce", []))
     verdict, log = prove(folder, proof.get("seconds", arguments.seconds), reduction, proof.get("engine", "pdr"))
     differing = differing_outputs(folder, model) if verdict == "outputs differ" else []
+    if verdict == "proved equivalent" and "assume" in proof:
+        verdict = "proved equivalent on the stated condition only"
 
     held = ", ".join(f"{name} = {value}" for name, value in proof["constants"].items()) or "none"
     power_up = "one free state in both copies" if start == "free" else "all registers zero"
@@ -418,8 +420,9 @@ def main():
 
     print("assumed: the reset asserted in the first four cycles and every later reset held for at least four, "
           "outputs compared from the ninth cycle, the fifth edge after the first reset can end")
+    conditional = sum(verdict.endswith("condition only") for verdict, _ in results)
     if missed:
-        print(f"{missed} of {len(mutants)} mutants not proved equivalent")
+        print(f"{missed} of {len(mutants)} mutants not proved equivalent, {conditional} of them proved on a condition only")
         return 1
     print(f"all {len(mutants)} mutants proved equivalent")
     return 0
