@@ -27,7 +27,9 @@ gives SIGNOFF OPEN: 29 checks pass, slack, IR drop, DRC, LVS, its frozen check a
 levels check on the ECO'd partition among them, and the one open check is again the mutation
 score of the testbench at the top, 25 of 30 against 26. Every project check passes, the new
 unit gate check with no unit gate edge in an idle cycle (500 a pipe in release 1.0). The
-commits after 46d380b add the release's records and this README.
+commits after 46d380b add the release's records, this README, and a third attempt at the
+top's mutation score (run record top_mutants_3), which proved three of the five survivors
+to change no output of the top and left the score, the design and the bench as they were.
 
 ## RTL freeze
 
@@ -66,7 +68,7 @@ netlists, DEFs and extracted wires.
 | payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502.27) | bench full_load run in release_1_1 (46d380b) |
 | cells | about 217,000 with 18 SRAMs | 8 x 25,361 routed pie_pipe + 57,132 routed pie_top = 260,020 (the plan gives them by origin) | release_1_1 (46d380b) |
 | coverage | sign-off coverage check | pie_pipe 99.8% of lines, 99.7% of branches; pie_top 99.8% of both | release_1_1 (46d380b) |
-| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20 on the patched RTL; pie_top 25/30 (83.3%, listed in pending with what was shown of each survivor) and 19/20 | release_1_1 (46d380b) |
+| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20 on the patched RTL; pie_top 25/30 (83.3%, listed in pending) and 19/20; own proofs show that survivors #0, #3 and #19 change no output of the top, #9 only on a condition, #8 undecided | release_1_1 (46d380b); proofs in top_mutants_3 |
 | scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,609 flops with the partitions | check-scan-pipe, check-scan-top in release_1_1 (46d380b) |
 | BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_1 (46d380b); a stuck data bit and a stuck address bit each fail it in `make checks-bad`, run on the release build after the release run |
 | four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the patched RTL and on the final netlists | check-xcheck, check-xcheck-netlist in release_1_1 (46d380b) |
@@ -108,13 +110,17 @@ Closed in this release:
 Open:
 
 - `pie_top` is not signed off: the mutation score at the top is 25 of 30 against 26, in the
-  base and the ECO alike. The command's own proof, which would set aside a mutant that
-  changes no output, stops at a CPU limit of 20 s with an empty log at every patience
-  tried (4, 12 and 30). The project's own proofs (`make check-mutant-proofs`, about 35
-  minutes, not in `make checks`) show survivor #19 changes no output of the top, and catch
-  two mutants the bench catches; #0 and #9 stay undecided and #3 and #8 differ only through
-  the free outputs of cut-out units, so the row in `signoff/pending` stays, with that
-  evidence, and does not claim a fault of the command.
+  base and the ECO alike, and three attempts have missed it (run record top_mutants_3). No
+  stimulus of the bench reaches a survivor: every output of the top matched the original in
+  every cycle of the twelve runs for all five. The project's own proofs (`make
+  check-mutant-proofs`, about an hour at 5 proofs side by side, not in `make checks`) show
+  that #0, #3 and #19 change no output of the top, and six mutants that the bench catches
+  fail the same proofs (`make check-mutant-proofs-bad`). #9 is proved only on a condition
+  on the context store's contents that no proof here shows, and #8 stays undecided with its
+  partition whole at the top after an hour. So the row in `signoff/pending` stays with that
+  evidence. The command's own proof, which would set such mutants aside, stopped at a CPU
+  limit of 20 s with an empty log at every patience tried (4, 12 and 30), but with two
+  survivors unproved the row does not claim a fault of the command.
 - The BIST term of the new ingress enable clears a pipe's chain flag before BIST; its loss
   shows at no port, so no test catches it (run record ingress_gate_eco).
 - The three workloads of the specification gain no power from the ECO, since their idle
@@ -165,7 +171,9 @@ holds the placed partition to the floorplan and scan targets. A trial on a clean
 (commit 46d380b) passed 13 of 13 steps in 25 minutes at three threads a level
 (`CI_THREADS=3`), beside the release 1.1 run at 8 threads, and a trial on a clean checkout
 of c2225c0 (the same code) passed 13 of 13 in 21 minutes at the default of 7 threads a
-level on an otherwise idle machine. The two levels' function checks, side by side, take 11
+level on an otherwise idle machine. After the third attempt at the top's mutation score, a
+trial on a clean checkout of 38e380d passed 13 of 13 in 19 minutes at five threads a level,
+beside the mutant proofs. The two levels' function checks, side by side, take 11
 of those minutes, and the ECO's, side by side, 2.
 
 `make signoff` builds both levels of release 1.0 from the checkout to GDS, applies the ECO
