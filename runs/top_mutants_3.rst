@@ -110,8 +110,12 @@ What each survivor's attempt showed:
   (``packet_mode`` 1, not passed unchanged) loads either an open PI field or no PI bytes,
   the mutant changes no output of the tracker. The store returns, for a valid context,
   the word that the checker last wrote, whose position fields are the tracker's own, but
-  a proof of that path through the two SRAMs and the in-flight table was not had. #9 is
-  therefore not proved.
+  a proof of that path through the two SRAMs and the in-flight table was not had. One try
+  kept the partition whole but for the insert unit and egress, replaced the lower context
+  SRAM by a model that keeps the position fields of one free address and returns every
+  other word with the condition met, assumed that BIST starts only while the partition is
+  not busy, and asked whether a loaded position can break the condition. ``dprove`` stayed
+  undecided after 1,358 s, and the model was not kept. #9 is therefore not proved.
 - #19 is proved as in release 1.1, now with the later window.
 
 Result
@@ -126,5 +130,5 @@ The sign-off command's own proof, which would set these mutants aside, stopped a
 limit of 20 s with an empty log at patience 4, 12 and 30 in release 1.1. It was not run
 again, since neither the design nor the bench changed.
 
-Not run: a proof of #9's condition, and a proof of #8 with more time or with the
-partition's input rules written as assumptions.
+Not run: a proof of #9's condition with more time, and a proof of #8 with more time or with
+the partition's input rules written as assumptions.
