@@ -102,8 +102,8 @@ What each survivor's attempt showed:
   gives a response 5 to 9 cycles after a request, so the top never does this. With
   ``u_tx0``'s ingress as its only unit at the top, it differs after the cut-out checker
   retires a packet that was never dispatched. With ``u_tx0`` whole at the top, the miter
-  has 30,281 registers, and ``pdr`` stayed undecided after 3,300 s, and again in the check,
-  which stopped it at 3,900 s. ``dprove`` had not finished its first reductions after 40
+  has 30,281 registers, and ``pdr`` stayed undecided after 3,300 s, in the check, which
+  stopped it at 3,900 s, and in a run of its own with a limit of 7,000 s. ``dprove`` had not finished its first reductions after 40
   minutes.
 - #9 at the tracker alone differs, since a free ``context_position`` can load the state.
   With the condition that a packet which continues a flow from the context store

@@ -117,7 +117,7 @@ Open:
   that #0, #3 and #19 change no output of the top, and six mutants that the bench catches
   fail the same proofs (`make check-mutant-proofs-bad`). #9 is proved only on a condition
   on the context store's contents that no proof here shows, and #8 stays undecided with its
-  partition whole at the top after an hour. So the row in `signoff/pending` stays with that
+  partition whole at the top after up to two hours. So the row in `signoff/pending` stays with that
   evidence. The command's own proof, which would set such mutants aside, stopped at a CPU
   limit of 20 s with an empty log at every patience tried (4, 12 and 30), but with two
   survivors unproved the row does not claim a fault of the command.
