@@ -41,8 +41,14 @@ if {$top eq "pie_top"} {
 read_rtl {*}$read_options [glob rtl/*.sv]
 set_reset_inputs $resets
 
-# registers as written, so that they pair by name with the RTL
-set_register_policy keep
+# Registers keep their names and polarity, so that they pair with the RTL. Under the policy
+# keep each enable also stays a multiplexer of its own ahead of the register's data, while
+# under free (SYNTH_REGISTER_POLICY) it may merge into the data logic.
+set register_policy keep
+if {[info exists env(SYNTH_REGISTER_POLICY)]} {
+    set register_policy $env(SYNTH_REGISTER_POLICY)
+}
+set_register_policy $register_policy
 set_keep_registers
 set_design_rules -same_polarity
 

@@ -28,6 +28,16 @@ $(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl $(BUILD)/stamps/$(1)_synth.sha $(2)
 	grep -h '^Note: \[\(FLOW-040\|PROOF-001\)\]' $$(@D)/synth.log
 endef
 
+# synthesis of release 1.2's top, with the register policy free: $(1) level, $(2) timing views
+define r12_synthesis_rule
+$(R12)/$(1)/synth/$(1).v: tools/synth.tcl $(BUILD)/stamps/$(1)_synth.sha $(2)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	SYNTH_REGISTER_POLICY=free $(SYNTHESIS) tools/synth.tcl $(1) $$(@D) $(SYNTH_THREADS) $(2) > $$(@D)/synth.log 2>&1 \
+	    || { tail -n 30 $$(@D)/synth.log; exit 1; }
+	grep -h '^Note: \[\(FLOW-040\|PROOF-001\)\]' $$(@D)/synth.log
+endef
+
 # synthesis of the ECO's patched copy, run in that copy: $(1) level
 define eco_synthesis_rule
 $(ECO)/$(1)/synth/$(1).v: tools/synth.tcl $(ECO_SRC)/applied
