@@ -1,5 +1,6 @@
 BUILD := build
 ECO := $(BUILD)/eco
+R12 := $(BUILD)/r12
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 RTL := $(wildcard rtl/*.sv)
@@ -30,7 +31,7 @@ bench_passed = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep 
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth-pipe synth-top eq-pipe eq-top sim sim-simulator sim-verilator
+.PHONY: all synth-pipe synth-top synth-top-r12 eq-pipe eq-top sim sim-simulator sim-verilator
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -41,8 +42,10 @@ all: synth-pipe synth-top
 # synthesis
 $(eval $(call synthesis_rule,pie_pipe,))
 $(eval $(call synthesis_rule,pie_top,$(BUILD)/pie_pipe/model/pie_pipe.lib))
+$(eval $(call r12_synthesis_rule,pie_top,$(BUILD)/pie_pipe/model/pie_pipe.lib))
 synth-pipe: $(BUILD)/pie_pipe/synth/pie_pipe.v
 synth-top: $(BUILD)/pie_top/synth/pie_top.v
+synth-top-r12: $(R12)/pie_top/synth/pie_top.v
 
 # functional ECO of release 1.0: its patches applied to a copy of the RTL, bench and constraints
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/models/*.sv constraints/*.sdc)
@@ -101,11 +104,11 @@ ci:
 	bash scripts/ci.sh
 
 # Hand-off views of both levels: those of release 1.1, the ECO'd partition and the top that
-# holds it (HANDOFF_RELEASE=base gives the layouts of release 1.0).
+# holds it (HANDOFF_RELEASE=base gives the layouts of release 1.0, r12 the top of release 1.2).
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RELEASE ?= eco
 HANDOFF_PIPE := $(if $(filter base,$(HANDOFF_RELEASE)),$(BUILD)/pie_pipe,$(ECO)/pie_pipe)
-HANDOFF_TOP := $(if $(filter base,$(HANDOFF_RELEASE)),$(BUILD)/pie_top,$(ECO)/pie_top)
+HANDOFF_TOP := $(if $(filter base,$(HANDOFF_RELEASE)),$(BUILD)/pie_top,$(if $(filter eco,$(HANDOFF_RELEASE)),$(ECO)/pie_top,$(R12)/pie_top))
 .PHONY: handoff
 handoff: $(HANDOFF_PIPE)/final/pie_pipe.spef $(HANDOFF_PIPE)/views/pie_pipe.lef \
 		$(HANDOFF_TOP)/final/pie_top.spef $(HANDOFF_TOP)/views/pie_top.lef

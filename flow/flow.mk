@@ -409,3 +409,99 @@ eco-views: $(PIPE_ECO_VIEWS)/pie_pipe.lef
 eco-top: $(TOP_ECO_FINAL)/pie_top.gds
 eco-top-views: $(TOP_ECO_VIEWS)/pie_top.lef
 eco: $(PIPE_ECO_FINAL)/pie_pipe.spef $(PIPE_ECO_VIEWS)/pie_pipe.lef $(TOP_ECO_FINAL)/pie_top.spef $(TOP_ECO_VIEWS)/pie_top.lef
+
+# Release 1.2's top: its own synthesis and settings (flow/pie_top_r12), laid out around the
+# ECO'd partition of release 1.1, whose views and layout it reads.
+TOP_R12 := $(R12)/pie_top
+TOP_R12_PLACE := $(TOP_R12)/place
+TOP_R12_FINAL := $(TOP_R12)/final
+TOP_R12_VIEWS := $(TOP_R12)/views
+TOP_R12_NETLIST := $(TOP_R12)/synth/pie_top.v
+TOP_R12_ORFS = $(call orfs,pie_top_r12,$(TOP_R12_NETLIST),$(TOP_SDC),$(1) \
+	PIPE_VIEWS=$(abspath $(PIPE_ECO_VIEWS)) PIPE_GDS=$(abspath $(PIPE_ECO_FINAL))/pie_pipe.gds,$(abspath $(TOP_R12)))
+TOP_R12_CONFIG := $(FLOW_DIR)/pie_top/config.mk $(FLOW_DIR)/pie_top_r12/config.mk
+
+# write_r12_def STAGE
+define write_r12_def
+STAGE=$(abspath $(TOP_R12_PLACE))/$(1) $(PNR_EXE) -no_init -exit $(FLOW_DIR)/scripts/stage_def.tcl \
+	> $(abspath $(TOP_R12))/logs/$(1)_def.log 2>&1
+endef
+
+$(TOP_R12_PLACE)/1_synth.odb: $(TOP_R12_NETLIST) $(TOP_SDC) $(TOP_R12_CONFIG) $(PIPE_ECO_VIEWS)/pie_pipe.lef
+	rm -rf $(TOP_R12_PLACE) && mkdir -p $(TOP_R12_PLACE) $(abspath $(TOP_R12))/logs
+	cp $(TOP_R12_NETLIST) $(TOP_R12_PLACE)/1_2_yosys.v
+	echo "source $(abspath $(TOP_SDC))" > $(TOP_R12_PLACE)/1_2_yosys.sdc
+	$(call TOP_R12_ORFS,do-1_synth)
+
+$(TOP_R12_PLACE)/2_floorplan.odb: $(TOP_R12_PLACE)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS)
+	rm -f $(TOP_R12_PLACE)/2_* $(TOP_R12_PLACE)/3_*
+	$(call TOP_R12_ORFS,do-floorplan)
+	$(call write_r12_def,2_floorplan)
+
+$(TOP_R12_PLACE)/3_3_place_gp.odb: $(TOP_R12_PLACE)/2_floorplan.odb $(FLOW_DIR)/scripts/scan_stitch.tcl
+	rm -f $(TOP_R12_PLACE)/3_*
+	$(call TOP_R12_ORFS,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call write_r12_def,3_3_place_gp)
+
+$(TOP_R12_PLACE)/3_place.odb: $(TOP_R12_PLACE)/3_3_place_gp.odb $(FLOW_DIR)/scripts/top_opt_config.tcl
+	$(call TOP_R12_ORFS,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing)
+	cp $(TOP_R12_PLACE)/3_6_place_repair_timing.odb $(TOP_R12_PLACE)/3_place.odb
+	$(call write_r12_def,3_place)
+	$(call TOP_R12_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=3_place_timing REPORT_STAGE=3_place)
+
+$(TOP_R12_PLACE)/4_cts.odb: $(TOP_R12_PLACE)/3_place.odb $(addprefix $(FLOW_DIR)/scripts/,top_clock_pre.tcl clock_tree_pre.tcl \
+		top_clock_post.tcl clock_tree_macros.tcl)
+	rm -f $(TOP_R12_PLACE)/4_* $(TOP_R12_PLACE)/5_* $(TOP_R12_PLACE)/6_*
+	$(call TOP_R12_ORFS,do-4_1_cts do-4_cts)
+	$(call write_r12_def,4_cts)
+	$(call TOP_R12_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=4_cts_timing REPORT_STAGE=4_cts)
+
+$(TOP_R12_PLACE)/5_1_grt.odb: $(TOP_R12_PLACE)/4_cts.odb $(addprefix $(FLOW_DIR)/scripts/,top_route_pre.tcl top_route_post.tcl)
+	rm -f $(TOP_R12_PLACE)/5_* $(TOP_R12_PLACE)/6_*
+	$(call TOP_R12_ORFS,do-5_1_grt)
+	$(call write_r12_def,5_1_grt)
+	$(call TOP_R12_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=5_1_grt_timing REPORT_STAGE=5_1_grt)
+
+$(TOP_R12_PLACE)/5_route.odb: $(TOP_R12_PLACE)/5_1_grt.odb $(addprefix $(FLOW_DIR)/scripts/,top_route_eco.tcl)
+	rm -f $(TOP_R12_PLACE)/5_2_* $(TOP_R12_PLACE)/5_3_* $(TOP_R12_PLACE)/6_*
+	$(call TOP_R12_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call write_r12_def,5_route)
+
+$(TOP_R12_PLACE)/6_final.odb: $(TOP_R12_PLACE)/5_route.odb $(FLOW_DIR)/scripts/top_final_pre.tcl
+	rm -f $(TOP_R12_PLACE)/6_*
+	$(call TOP_R12_ORFS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	for corner in slow fast; do \
+		$(call TOP_R12_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=6_final_timing_$$corner \
+			REPORT_STAGE=6_final CORNERS=$$corner) || exit 1; \
+	done
+
+$(TOP_R12_FINAL)/pie_top.gds: $(TOP_R12_PLACE)/6_final.odb $(PIPE_ECO_FINAL)/pie_pipe.gds
+	$(call TOP_R12_ORFS,do-gds)
+	mkdir -p $(TOP_R12_FINAL)
+	cp $(TOP_R12_PLACE)/6_final.def $(TOP_R12_FINAL)/pie_top.def
+	cp $(TOP_R12_PLACE)/6_final.v $(TOP_R12_FINAL)/pie_top.v
+	cp $(TOP_R12_PLACE)/6_final.gds $@
+
+$(TOP_R12_FINAL)/pie_top.spef: $(TOP_R12_FINAL)/pie_top.gds
+	cp $(TOP_R12_PLACE)/6_final.spef $@
+
+$(TOP_R12_FINAL)/pie_top_extracted.spef: $(TOP_R12_FINAL)/pie_top.gds $(PIPE_ECO_VIEWS)/pie_pipe.lef $(FLOW_DIR)/scripts/extract_routed.tcl
+	$(call extract_final,$(TOP_R12_FINAL)/pie_top.def,$@,$(PLATFORM_LEF)/fakeram_256x128.lef $(abspath $(PIPE_ECO_VIEWS))/pie_pipe.lef)
+
+$(TOP_R12_VIEWS)/pie_top.lef: $(TOP_R12_PLACE)/6_final.odb $(PIPE_ECO_VIEWS)/pie_pipe.lef $(FLOW_DIR)/scripts/top_views.tcl $(TOP_VIEWS_SDC)
+	! grep -q '^ *set_driving_cell' $(TOP_VIEWS_SDC)
+	mkdir -p $(@D)
+	for corner in slow fast typical; do \
+		$(call TOP_R12_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(abspath $(TOP_R12_VIEWS)) VIEWS_SDC=$(TOP_VIEWS_SDC)) || exit 1; \
+	done
+	test -s $(@D)/pie_top_slow.lib && test -s $(@D)/pie_top_fast.lib && test -s $(@D)/pie_top_typical.lib
+
+.PHONY: place-top-r12 cts-top-r12 grt-top-r12 route-top-r12 gds-top-r12 top-r12-views top-r12
+place-top-r12: $(TOP_R12_PLACE)/3_place.odb
+cts-top-r12: $(TOP_R12_PLACE)/4_cts.odb
+grt-top-r12: $(TOP_R12_PLACE)/5_1_grt.odb
+route-top-r12: $(TOP_R12_PLACE)/6_final.odb
+gds-top-r12: $(TOP_R12_FINAL)/pie_top.gds
+top-r12-views: $(TOP_R12_VIEWS)/pie_top.lef
+top-r12: $(TOP_R12_FINAL)/pie_top.spef $(TOP_R12_VIEWS)/pie_top.lef

@@ -3,8 +3,9 @@ include tools/checks.mk
 CHECK_DIR := $(BUILD)/checks
 CHECK_SCRIPTS := scripts
 
-# Inputs: the release's final views, those of the ECO (CHECK_RELEASE=eco, the default) or of
-# the base layouts (CHECK_RELEASE=base), whose placed views stand in before routing.
+# Inputs: the release's final views, those of the ECO (CHECK_RELEASE=eco, the default), of the
+# ECO'd partition with the top of release 1.2 (CHECK_RELEASE=r12) or of the base layouts
+# (CHECK_RELEASE=base), whose placed views stand in before routing.
 CHECK_RELEASE ?= eco
 ifeq ($(CHECK_RELEASE),base)
 CHECK_PIPE_DIR := $(BUILD)/pie_pipe
@@ -15,9 +16,9 @@ CHECK_RTL := rtl
 CHECK_BENCH := $(BUILD)/sim/verilator/bench
 else
 CHECK_PIPE_DIR := $(ECO)/pie_pipe
-CHECK_TOP_DIR := $(ECO)/pie_top
+CHECK_TOP_DIR := $(if $(filter eco,$(CHECK_RELEASE)),$(ECO)/pie_top,$(R12)/pie_top)
 CHECK_PIPE_SIGNOFF := $(BUILD)/signoff/pie_pipe-eco
-CHECK_TOP_SIGNOFF := $(BUILD)/signoff/pie_top-eco
+CHECK_TOP_SIGNOFF := $(BUILD)/signoff/pie_top-$(CHECK_RELEASE)
 CHECK_RTL := $(ECO_SRC)/rtl
 CHECK_BENCH := $(ECO)/sim/verilator/bench
 endif
