@@ -26,6 +26,12 @@ foreach word [lrange $argv 3 end] {
 # DFFHQx4 and DFFLQx4 have no scan twin, and scan flip-flops come later.
 # Sequential cells of the other Vts are barred so that every register and gate is LVT.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFF*_R DFF*_SL ICG*_SL DHL* DLL*}
+
+# SYNTH_ALLOW_CELLS frees barred cells again, such as the inverting AOI and OAI gates of
+# the smallest drives, which can take in the inverter behind a flip-flop's inverted output
+if {[info exists env(SYNTH_ALLOW_CELLS)]} {
+    unset_dont_use $env(SYNTH_ALLOW_CELLS)
+}
 set_thread_count $threads
 
 # design

@@ -28,12 +28,14 @@ $(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl $(BUILD)/stamps/$(1)_synth.sha $(2)
 	grep -h '^Note: \[\(FLOW-040\|PROOF-001\)\]' $$(@D)/synth.log
 endef
 
-# synthesis of release 1.2's top, with the register policy free: $(1) level, $(2) timing views
+# synthesis of release 1.2's top, with the register policy free and the inverting AOI and OAI
+# gates of the smallest drives: $(1) level, $(2) timing views
+R12_SYNTH_ALLOW_CELLS := AOI*xp*_ASAP7* OAI*xp*_ASAP7*
 define r12_synthesis_rule
 $(R12)/$(1)/synth/$(1).v: tools/synth.tcl $(BUILD)/stamps/$(1)_synth.sha $(2)
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	SYNTH_REGISTER_POLICY=free $(SYNTHESIS) tools/synth.tcl $(1) $$(@D) $(SYNTH_THREADS) $(2) > $$(@D)/synth.log 2>&1 \
+	SYNTH_REGISTER_POLICY=free SYNTH_ALLOW_CELLS='$(R12_SYNTH_ALLOW_CELLS)' $(SYNTHESIS) tools/synth.tcl $(1) $$(@D) $(SYNTH_THREADS) $(2) > $$(@D)/synth.log 2>&1 \
 	    || { tail -n 30 $$(@D)/synth.log; exit 1; }
 	grep -h '^Note: \[\(FLOW-040\|PROOF-001\)\]' $$(@D)/synth.log
 endef
