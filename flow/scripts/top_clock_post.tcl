@@ -6,6 +6,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# scan chains in the order of the built tree
+if {[info exists ::env(SCAN_REORDER_TCL)] && $::env(SCAN_REORDER_TCL) ne ""} {
+  source $::env(SCAN_REORDER_TCL)
+}
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

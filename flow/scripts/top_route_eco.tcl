@@ -92,9 +92,16 @@ write_db $check_odb
 write_def $check_def
 exec env EXTRACT_DEF=$check_def EXTRACT_SPEF=$check_spef $::env(EXTRACT_EXE) -no_splash -no_init \
   -threads $::env(NUM_CORES) -exit $::env(EXTRACT_SCRIPT) > $::env(LOG_DIR)/5_2_route_extract.log 2>@1
-exec env CORNERS=$::env(ROUTED_HOLD_CORNER) CHECK_ODB=$check_odb CHECK_SPEF=$check_spef CHECK_PINS=$check_pins \
-  $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit $::env(HOLD_CHECK_SCRIPT) \
-  > $::env(LOG_DIR)/5_2_route_hold_check.log 2>@1
+set check_sdcs $::env(FLOW_SDC_FILE)
+if {[info exists ::env(ROUTED_HOLD_SDCS)]} {
+  set check_sdcs $::env(ROUTED_HOLD_SDCS)
+}
+file delete $check_pins
+foreach check_sdc $check_sdcs {
+  exec env CORNERS=$::env(ROUTED_HOLD_CORNER) CHECK_ODB=$check_odb CHECK_SPEF=$check_spef CHECK_PINS=$check_pins \
+    CHECK_SDC=$check_sdc $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit $::env(HOLD_CHECK_SCRIPT) \
+    >> $::env(LOG_DIR)/5_2_route_hold_check.log 2>@1
+}
 
 set late_pins {}
 set file [open $check_pins]
@@ -103,6 +110,9 @@ foreach line [split [string trim [read $file]] "\n"] {
     continue
   }
   lassign $line name hold
+  if {[lsearch -exact $late_pins [get_pins $name]] >= 0} {
+    continue
+  }
   set pin [get_pins $name]
   if {[get_property $pin slack_max] > $::env(ROUTED_HOLD_SETUP_SPARE)} {
     utl::info FLW 983 [format "%s: hold %.1f ps on the routed wires, one more hold buffer" $name $hold]

@@ -10,10 +10,14 @@ repair_timing_helper -setup
 # paths are short, so hold is repaired on it. The library's hold buffers give two to three
 # times the delay of the smallest plain buffer for the same area, so the port paths, which
 # each need 50 to 60 ps at the fast corner, take a third of the cells. They are kept from
-# every other repair, which would take them as slow plain buffers.
+# every other repair, which would take them as slow plain buffers. The stream input bits
+# get theirs first, once at the split of each bit, with PORT_HOLD_PORTS set.
 estimate_parasitics -placement
 set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
 unset_dont_use $hold_cells
+if {[info exists ::env(PORT_HOLD_PORTS)] && $::env(PORT_HOLD_PORTS) ne ""} {
+  source [file join [file dirname [info script]] top_hold_ports.tcl]
+}
 repair_timing_helper -hold
 set_dont_use $hold_cells
 detailed_placement
