@@ -103,10 +103,10 @@ sim: sim-simulator sim-verilator
 ci:
 	bash scripts/ci.sh
 
-# Hand-off views of both levels: those of release 1.1, the ECO'd partition and the top that
-# holds it (HANDOFF_RELEASE=base gives the layouts of release 1.0, r12 the top of release 1.2).
+# Hand-off views of both levels: those of release 1.2, the ECO'd partition and the new top
+# that holds it (HANDOFF_RELEASE=eco gives release 1.1's top, base the layouts of release 1.0).
 HANDOFF := $(BUILD)/handoff
-HANDOFF_RELEASE ?= eco
+HANDOFF_RELEASE ?= r12
 HANDOFF_PIPE := $(if $(filter base,$(HANDOFF_RELEASE)),$(BUILD)/pie_pipe,$(ECO)/pie_pipe)
 HANDOFF_TOP := $(if $(filter base,$(HANDOFF_RELEASE)),$(BUILD)/pie_top,$(if $(filter eco,$(HANDOFF_RELEASE)),$(ECO)/pie_top,$(R12)/pie_top))
 .PHONY: handoff
@@ -121,18 +121,19 @@ handoff: $(HANDOFF_PIPE)/final/pie_pipe.spef $(HANDOFF_PIPE)/views/pie_pipe.lef 
 	    $(addprefix $(HANDOFF_TOP)/views/pie_top_,slow.lib fast.lib typical.lib) \
 	    $(wildcard constraints/pie_top_*.sdc) constraints/pie_drive.sdc $(HANDOFF)/pie_top
 
-# Release 1.1 from a clean checkout: the layouts of release 1.0, the ECO on them, the sign-off
-# command on the ECO's configurations, and the project's checks on its final netlists. The
-# checks that read only layouts and netlists run beside the top's sign-off run, and those
-# that read the sign-off reports after it. Every level is judged and checked even when one
-# fails, and the target fails if any did.
+# Release 1.2 from a clean checkout: the partition of release 1.1 (the layout of release 1.0
+# and the ECO on it), the new top around it, the sign-off command on their configurations,
+# and the project's checks on their final netlists. The top of release 1.0 is built too, as
+# the start of the top's frozen check. The checks that read only layouts and netlists run
+# beside the top's sign-off run, and those that read the sign-off reports after it. Every
+# level is judged and checked even when one fails, and the target fails if any did.
 .PHONY: signoff signoff-base
 SIGNOFF_THREADS ?= 8
-signoff: handoff
+signoff: handoff $(TOP_FINAL)/pie_top.gds
 	status=0; \
 	signoff run signoff/pie_pipe_eco.toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory -k $(CHECKS_LAYOUT) > $(BUILD)/checks_beside_top.log 2>&1 & checks_job=$$!; \
-	signoff run signoff/pie_top_eco.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run signoff/pie_top_r12.toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	wait $$checks_job || status=1; \
 	cat $(BUILD)/checks_beside_top.log; \
 	$(MAKE) --no-print-directory -k $(CHECKS_REPORTS) || status=1; \

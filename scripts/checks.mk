@@ -3,10 +3,10 @@ include tools/checks.mk
 CHECK_DIR := $(BUILD)/checks
 CHECK_SCRIPTS := scripts
 
-# Inputs: the release's final views, those of the ECO (CHECK_RELEASE=eco, the default), of the
-# ECO'd partition with the top of release 1.2 (CHECK_RELEASE=r12) or of the base layouts
+# Inputs: the release's final views, those of release 1.2 (CHECK_RELEASE=r12, the default: the
+# ECO'd partition and the new top), of release 1.1 (CHECK_RELEASE=eco) or of the base layouts
 # (CHECK_RELEASE=base), whose placed views stand in before routing.
-CHECK_RELEASE ?= eco
+CHECK_RELEASE ?= r12
 ifeq ($(CHECK_RELEASE),base)
 CHECK_PIPE_DIR := $(BUILD)/pie_pipe
 CHECK_TOP_DIR := $(BUILD)/pie_top

@@ -71,6 +71,9 @@ step "pie_pipe early" verdict build/ci/pipe_early.log \
 step "pie_top synthesis" make synth-top
 step "pie_top early" verdict build/ci/top_early.log \
     signoff run signoff/pie_top.toml --early build/pie_top/synth/pie_top.v
+step "pie_top-r12 synthesis" make synth-top-r12
+step "pie_top-r12 early" verdict build/ci/top_r12_early.log \
+    signoff run signoff/pie_top_r12.toml --early build/r12/pie_top/synth/pie_top.v
 step "floorplan check" make check-floorplan-pipe
 step "placement checks fail on bad inputs" make ci-place-pipe-bad
 step "floorplan check fails on a bad input" make check-floorplan-bad
