@@ -120,3 +120,8 @@ sources.VSS = [["M9", 42, 31], ["M9", 42, 33], ["M9", 42, 35], ["M9", 42, 37], [
 [frozen]
 start = "build/pie_top/final/pie_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# the routed top's cells, against the target of the release's area recovery
+[[goal]]
+figure = "placed_cells"
+max = 45000
