@@ -9,10 +9,10 @@ import sys
 ORIGINS = [
     ("fill", re.compile(r"^(FILLER|DECAP)")),
     ("physical", re.compile(r"^(PHY_EDGE|TAP_)")),
-    ("hold", re.compile(r"^hold(\d|_signoff_|_routed_)")),
+    ("hold", re.compile(r"^hold(\d|_signoff_|_routed_|_port_)")),
     ("clock tree", re.compile(r"^clk(buf|skew|load|net)|^clkbuf_macro")),
     ("port buffers", re.compile(r"^(input|output)\d")),
-    ("repair", re.compile(r"^(rebuffer|remap|split|max_length|load_slew|wire|gate_clone|place|fanout)\d")),
+    ("repair", re.compile(r"^(rebuffer|remap|split|max_length|max_cap|load_slew|wire|gate_clone|place|fanout)\d")),
 ]
 
 
