@@ -505,3 +505,11 @@ route-top-r12: $(TOP_R12_PLACE)/6_final.odb
 gds-top-r12: $(TOP_R12_FINAL)/pie_top.gds
 top-r12-views: $(TOP_R12_VIEWS)/pie_top.lef
 top-r12: $(TOP_R12_FINAL)/pie_top.spef $(TOP_R12_VIEWS)/pie_top.lef
+
+# release 1.2's routed top as a small picture, cells and macros without the wires
+.PHONY: picture-top-r12
+picture-top-r12: $(TOP_R12_FINAL)/pie_top.gds
+	QT_QPA_PLATFORM=offscreen $(call TOP_R12_ORFS,run OPENROAD_EXE=$(PICTURE_EXE) \
+		RUN_SCRIPT=$(FLOW_DIR)/scripts/pictures.tcl RUN_LOG_NAME_STEM=pictures PICTURE_WIDTH=1000 PICTURE_WIRES=0 \
+		PICTURE_DEF=$(abspath $(TOP_R12_FINAL))/pie_top.def PICTURE=$(abspath $(TOP_R12))/routed_full.png)
+	$(IMAGE_CONVERT) $(TOP_R12)/routed_full.png -resize 45% -colors 32 $(TOP_R12)/pie_top_routed.png
