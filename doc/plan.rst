@@ -920,17 +920,17 @@ cells                             pie_pipe            pie_top             pie_to
 --------------------------------- ------------------- ------------------- ---------
 origin                            placed    routed    placed    routed    routed
 ================================= ========= ========= ========= ========= =========
-synthesized logic                 19,977    19,949    27,486    27,388    31,003
+synthesized logic                 19,977    19,949    27,478    27,380    31,003
 hold cells                        0         2,842     147       3,929     9,303
 clock tree                        0         979       0         1,237     1,381
 port buffers                      473       473       3,138     2,844     2,787
 repair buffers and rebuilt logic  1,104     1,118     13,418    12,729    12,658
-placed cells                      21,554    25,361    44,189    48,127    57,132
+placed cells                      21,554    25,361    44,181    48,119    57,132
 taps and end caps                 1,540     1,540     15,937    15,937    15,937
 ================================= ========= ========= ========= ========= =========
 
 Synthesis gives 20,265 cells for the partition and 27,788 for the top. The chip holds
-8 x 25,361 + 48,127 = 251,015 placed cells and 18 SRAMs, 16% over the estimate, for three
+8 x 25,361 + 48,119 = 251,007 placed cells and 18 SRAMs, 16% over the estimate, for three
 reasons:
 
 - The partition holds 5,914 flip-flops against the 4,650 of the first count, 2,882 of them
@@ -944,9 +944,9 @@ reasons:
   half a nanosecond into the tree and 5% derates on both clock paths, takes most of the
   3,929 hold cells.
 
-The top of release 1.2 recovers 9,005 cells against release 1.1 (run records
+The top of release 1.2 recovers 9,013 cells against release 1.1 (run records
 ``top_area_1`` and ``top_area_2``). Synthesis merges the enables into the data logic and
-uses the AOI and OAI gates of the smallest drives (3,615 cells), the hold repair keeps
+uses the AOI and OAI gates of the smallest drives (3,623 cells), the hold repair keeps
 smaller margins, pays each stream input's budget once at its split and meets scan chains
 stitched in the order of the built tree (5,374 hold cells). The target of 45,000 placed
 cells is not met.

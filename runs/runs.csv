@@ -61,3 +61,7 @@ pipe_eco_3,2026-12-21,3005b07+,pie_pipe,6_final,0.047,0.000,0.017,,0,4209.5,59.2
 pipe_eco_4,2026-12-21,aa92093,pie_pipe,6_final,0.047,0.000,0.018,,0,4209.5,59.2,25361,in_tvalid joined last by an AO21 on the buffered in_tvalid and in_tready, next drive strength: 4 cells added 3 removed 12 nets rerouted; view minimum period 996 ps; top signoff --only slack setup +0.0052 ns hold +0.0017 ns
 release_1_1_pipe,2026-12-21,46d380b,pie_pipe,signoff,0.057,0.000,0.012,,0,4209.5,59.2,25361,release 1.1 run on a clean checkout: release 1.0's layouts rebuilt (figure for figure) and the ingress gate ECO on the partition; pie_pipe-eco sign-off (24 min at -j 8): SIGNOFF PASS with 29 checks; frozen 4 added 3 removed 0 resized 0 moved 17 nets rerouted
 release_1_1_top,2026-12-21,46d380b,pie_top,signoff,0.005,0.000,0.0017,,0,7722.3,,57132,release 1.1 run: release 1.0's top layout holding the ECO'd partition; pie_top-eco sign-off (86 min at -j 8 beside the layout checks): SIGNOFF OPEN with 29 passed; open: mutants 25 of 30 (pending); frozen netlist/ports/clock tree 0 changes; flat timing boundary setup +0.012 ns
+top_area_E4,2026-12-21,41a677f,pie_top,6_final,0.0077,0.000,0.0043,,0,,,53737,release 1.2 flow: register policy free in synthesis; setup repair spends slack; hold 0 ps on global routes and 3 ps routed; signoff --only slack setup +0.0077 hold +0.0043 ns; shift setup +0.1873 ns
+top_area_C1,2026-12-21,166d87d+,pie_top,6_final,0.0214,0.000,0.0060,,0,,,50485,E4 with AOI/OAI gates of the smallest drives in synthesis and hold cells at each stream bit's split; last hold check on sign-off's constraints of both modes; signoff --only slack
+top_area_C2,2026-12-21,6177893,pie_top,6_final,0.0442,0.000,0.0081,,0,,,48119,C1 with the scan chains stitched again in tree order (hold cells 3929); signoff --only slack setup +0.0442 hold +0.0081 ns; equiv and rtl pass
+release_1_2_top,2026-12-22,9cc3758,pie_top,signoff,0.044,0.000,0.0081,,0,7092.9,,48119,release 1.2 run on a clean checkout: new top around release 1.1's partition; pie_top-r12 sign-off (78 min at -j 8 beside the layout checks): SIGNOFF OPEN with 27 passed; open: mutants 25 of 30 and goal placed_cells 48119 against 45000 (pending); frozen ports/pins/pin order/outline 0 changes; flat timing boundary hold +0.012 ns

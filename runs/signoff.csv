@@ -65,3 +65,20 @@ pie_top-eco,setup_slack_ns,0.005241
 pie_top-eco,synth_cells,31298
 pie_top-eco,timed_endpoints,46562
 pie_top-eco,wire_length_um,809655
+pie_top-r12,bench_descriptor_cycles,7
+pie_top-r12,bench_min_direction_gbps,494.66
+pie_top-r12,bench_steady_end_ns,5164
+pie_top-r12,bench_steady_start_ns,1164
+pie_top-r12,cell_area_um2,7092.85
+pie_top-r12,core_area_um2,126061
+pie_top-r12,die_area_um2,126095
+pie_top-r12,excepted_endpoints,9866
+pie_top-r12,exceptions,12
+pie_top-r12,hold_slack_ns,0.008056
+pie_top-r12,max_delays_ns,6
+pie_top-r12,period_ns,1
+pie_top-r12,power_mw,219.383
+pie_top-r12,setup_slack_ns,0.044154
+pie_top-r12,synth_cells,27778
+pie_top-r12,timed_endpoints,46562
+pie_top-r12,wire_length_um,779818

@@ -9,27 +9,26 @@ four receive and four transmit) sit in a top level (`pie_top`) that holds the ke
 the descriptor fan-out, the port register slices, the error counters, BIST control and a
 32-bit APB4 port. It is built in ASAP7 from hand-written SystemVerilog.
 
-![pie_top after placement](doc/images/pie_top_placed.png)
+![pie_top of release 1.2, routed](doc/images/pie_top_routed.png)
 
-The picture is the top after placement (release 1.0, unchanged in release 1.1): the receive partitions in the
-west column, the transmit partitions mirrored in the east column, the two key-table SRAMs
-back to back in the spine, and the stream pins at the mouths of the channels.
+The picture is the routed top of release 1.2 without its wires: the receive partitions in
+the west column, the transmit partitions mirrored in the east column, the two key-table
+SRAMs back to back in the spine, and the top's own cells in the spine, the strips and the
+margins, with the stream pins at the mouths of the channels.
 
-**Release 1.1: commit 46d380b, not signed off.** Release 1.1 changes the released partition by a
-functional ECO on the routed database of release 1.0: the ingress unit's clock gate no longer
-runs in the idle cycles of an enabled pipe (run record ingress_gate_eco). It was built and
-judged from a clean checkout by `make signoff` (run record release_1_1): the layouts of
-release 1.0, the ECO on them, the sign-off command on the ECO's configurations
-`pie_pipe-eco` and `pie_top-eco`, and the project's checks on the ECO's final netlists.
-`pie_pipe-eco` gives SIGNOFF PASS with 29 checks, its frozen check and its goals on the
-ECO (4 cells added, 3 removed, 0 resized or moved, 17 nets rerouted) among them. `pie_top-eco`
-gives SIGNOFF OPEN: 29 checks pass, slack, IR drop, DRC, LVS, its frozen check and the
-levels check on the ECO'd partition among them, and the one open check is again the mutation
-score of the testbench at the top, 25 of 30 against 26. Every project check passes, the new
-unit gate check with no unit gate edge in an idle cycle (500 a pipe in release 1.0). The
-commits after 46d380b add the release's records, this README, and a third attempt at the
-top's mutation score (run record top_mutants_3), which proved three of the five survivors
-to change no output of the top and left the score, the design and the bench as they were.
+**Release 1.2: commit 9cc3758, not signed off.** Release 1.2 lays the top out anew around
+the partition of release 1.1, from the same RTL, bench and floorplan, to take back the area
+that the flow had added (run records top_area_1 and top_area_2). The top falls from 57,132
+to 48,119 placed cells, 3,929 of them hold cells against 9,303, and its standard-cell power
+at full load from 31.6 to 30.8 mW. It was built and judged from a clean checkout by
+`make signoff` (run record release_1_2). `pie_pipe-eco` gives SIGNOFF PASS with 28 checks,
+and `pie_top-r12` gives SIGNOFF OPEN with 27 checks passed, slack, IR drop, clocks,
+DRC, LVS, equivalence and the frozen ports, pins, pin order and outline of release 1.0 among
+them. Its open checks are the mutation score of the testbench at the top (25 of 30 against
+26, as before, since RTL and bench are unchanged) and the release's own target of 45,000
+placed cells (48,119). In the clean folder the lock check had no locked limits to compare
+with, and it passed at both levels when run afterwards on the same checkout with them
+beside it. Every project check passes.
 
 ## RTL freeze
 
@@ -41,37 +40,39 @@ later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure comes from the release run release_1_1 (commit 46d380b, a clean checkout,
-`make signoff`): the layouts of release 1.0 with the ingress gate ECO on the partition
-(`pie_pipe`, 25,361 cells), the top's layout of release 1.0 holding it (`pie_top`), their
-sign-off runs `pie_pipe-eco` and `pie_top-eco`, and the project's checks on their final
-netlists, DEFs and extracted wires.
+Every figure comes from the release run release_1_2 (commit 9cc3758, a clean checkout,
+`make signoff`): the partition of release 1.1 (`pie_pipe`, 25,361 cells), the top of
+release 1.2 around it (`pie_top`), their sign-off runs `pie_pipe-eco` and `pie_top-r12`, and
+the project's checks on their final netlists, DEFs and extracted wires. Release 1.1's
+figures, where they differ, are in run record release_1_1.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.0575 ns, hold +0.0124 ns; pie_top setup +0.0052 ns, hold +0.0017 ns at the fast corner | sign-off runs of release_1_1 (46d380b) |
-| flat timing across both levels | every mode and corner | func slow setup +0.010 ns, fast hold +0.002 ns; across the partition boundary +0.012 ns setup and +0.014 ns hold; shift mode setup +0.212 ns, hold +0.002 ns, with both layouts extracted as at sign-off | flat-timing in release_1_1 (46d380b) |
-| pie_pipe sign-off | SIGNOFF PASS | PASS, 29 checks (`pie_pipe-eco`, with the ECO's frozen check and goals) | release_1_1 (46d380b) |
-| pie_top sign-off | SIGNOFF PASS | OPEN, 29 checks pass (slack, IR, electrical, clocks, crossings, equivalence, DRC, LVS, gate-level simulation, coverage, frozen, levels among them); mutants open (25 of 30), in `signoff/pending` | release_1_1 (46d380b) |
-| full-load power | measured by sign-off | 220.1 mW at the typical corner for the chip, each partition with its own run (estimate: SRAMs at the figures of the specification) | release_1_1 (46d380b) |
-| partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed | pipe_route_5; sign-off size figures in release_1_1 (46d380b) |
-| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels in release_1_1 (46d380b) |
-| SLVT share of cells | at most 32% | 2.43% (pie_pipe 1.6%, pie_top 5.5%) | check-cells in release_1_1 (46d380b) |
-| idle standard-cell power | at most 15% of full load | 9.59% (12.1 of 125.9 mW of standard cells, typical corner) | check-power with extracted wires in release_1_1 (46d380b) |
-| two-pipe standard-cell power | at most 35% of full load | 31.79% (40.0 of 125.9 mW) | check-power in release_1_1 (46d380b) |
-| flops behind a clock gate | at least 90% | 91.92% over the chip (pie_pipe 99.9%, pie_top alone 50.8%) | check-cells in release_1_1 (46d380b) |
-| unit clock gates of an idle pipe | each unit gate open only while its unit works (the plan, Clock gating) | 0 edges of all 64 unit gates in 1,000 idle cycles with the root gates held open (release 1.0: 500 edges a pipe in 500 cycles, at the ingress gate); with the root gates held open, 0.085 mW of standard cells a pipe against 1.196 in release 1.0 | check-gates in release_1_1 (46d380b); check-gates-bad on the release 1.0 netlists and RTL, and gate-power (78157ad), run on the release build after the release run |
-| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram in release_1_1 (46d380b) |
-| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17%; pie_top VDD 1.59%, VSS 1.45% at full load (1.99% and 1.82% at 1.25 x); both levels summed at 1.25 x: 2.21% on the worse rail | sign-off runs and check-ir in release_1_1 (46d380b) |
-| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run in release_1_1 (46d380b) |
-| guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | pie_pipe-eco sign-off run in release_1_1 (46d380b) |
-| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502.27) | bench full_load run in release_1_1 (46d380b) |
-| cells | about 217,000 with 18 SRAMs | 8 x 25,361 routed pie_pipe + 57,132 routed pie_top = 260,020 (the plan gives them by origin) | release_1_1 (46d380b) |
-| coverage | sign-off coverage check | pie_pipe 99.8% of lines, 99.7% of branches; pie_top 99.8% of both | release_1_1 (46d380b) |
-| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20 on the patched RTL; pie_top 25/30 (83.3%, listed in pending) and 19/20; own proofs show that survivors #0, #3 and #19 change no output of the top, #9 only on a condition, #8 undecided | release_1_1 (46d380b); proofs in top_mutants_3 |
-| scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,609 flops with the partitions | check-scan-pipe, check-scan-top in release_1_1 (46d380b) |
-| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_1 (46d380b); a stuck data bit and a stuck address bit each fail it in `make checks-bad`, run on the release build after the release run |
-| four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the patched RTL and on the final netlists | check-xcheck, check-xcheck-netlist in release_1_1 (46d380b) |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.0575 ns, hold +0.0124 ns; pie_top setup +0.0442 ns, hold +0.0081 ns at the fast corner (release 1.1: +0.0052 and +0.0017 ns) | sign-off runs of release_1_2 (9cc3758) |
+| flat timing across both levels | every mode and corner | func slow setup +0.045 ns, fast hold +0.008 ns; across the partition boundary +0.071 ns setup and +0.012 ns hold (release 1.1: +0.014 ns, in `signoff/pending`); shift mode setup +0.137 ns (release 1.1: +0.212 ns, in `signoff/pending`), hold +0.008 ns, with both layouts extracted as at sign-off | flat-timing in release_1_2 (9cc3758) |
+| pie_pipe sign-off | SIGNOFF PASS | PASS, 28 checks (`pie_pipe-eco`, with the ECO's frozen check and goals); lock passed apart | release_1_2 (9cc3758) |
+| pie_top sign-off | SIGNOFF PASS | OPEN, 27 checks pass (slack, IR, electrical, clocks, crossings, equivalence, DRC, LVS, gate-level simulation, coverage, frozen, levels among them); lock passed apart; mutants (25 of 30) and the goal of 45,000 placed cells (48,119) open, in `signoff/pending` | release_1_2 (9cc3758) |
+| top cells | at most 45,000 routed cells (release 1.2) | 48,119 (57,132 in release 1.1): synthesized logic 27,380 (31,003), hold cells 3,929 (9,303), clock tree 1,237 (1,381), port buffers 2,844 (2,787), repair buffers and rebuilt logic 12,729 (12,658), counted by origin in the plan (Cells) | release_1_2 (9cc3758); top_area_1, top_area_2 |
+| top standard-cell power | below 31.6 mW at full load (release 1.2) | 30.77 mW at full load, 15.53 mW with two pipes, 11.26 mW idle (31.60, 16.02 and 11.52 mW in release 1.1) | check-power in release_1_2 (9cc3758) |
+| full-load power | measured by sign-off | 219.4 mW at the typical corner for the chip, each partition with its own run (estimate: SRAMs at the figures of the specification) | release_1_2 (9cc3758) |
+| partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed with taps | pipe_route_5; check-channels in release_1_2 (9cc3758) |
+| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels in release_1_2 (9cc3758) |
+| SLVT share of cells | at most 32% | 1.72% (pie_pipe 1.6%, pie_top 2.3%) | check-cells in release_1_2 (9cc3758) |
+| idle standard-cell power | at most 15% of full load | 9.45% (11.8 of 125.1 mW of standard cells, typical corner) | check-power with extracted wires in release_1_2 (9cc3758) |
+| two-pipe standard-cell power | at most 35% of full load | 31.61% (39.5 of 125.1 mW) | check-power in release_1_2 (9cc3758) |
+| flops behind a clock gate | at least 90% | 91.92% over the chip (pie_pipe 99.9%, pie_top alone 50.8%) | check-cells in release_1_2 (9cc3758) |
+| unit clock gates of an idle pipe | each unit gate open only while its unit works (the plan, Clock gating) | 0 edges of all 64 unit gates in idle cycles with the root gates held open | check-gates in release_1_2 (9cc3758) |
+| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram in release_1_2 (9cc3758) |
+| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17%; pie_top VDD 1.55%, VSS 1.42% at full load (1.94% and 1.78% at 1.25 x); both levels summed at 1.25 x: 2.16% on the worse rail | sign-off runs and check-ir in release_1_2 (9cc3758) |
+| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run in release_1_2 (9cc3758) |
+| guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | pie_pipe-eco sign-off run in release_1_2 (9cc3758) |
+| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502.27) | bench full_load run in release_1_2 (9cc3758) |
+| cells | about 217,000 with 18 SRAMs | 8 x 25,361 routed pie_pipe + 48,119 routed pie_top = 251,007 (the plan gives them by origin) | release_1_2 (9cc3758) |
+| coverage | sign-off coverage check | pie_pipe 99.8% of lines, 99.7% of branches; pie_top 99.8% of both | release_1_2 (9cc3758) |
+| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20 on the patched RTL; pie_top 25/30 (83.3%, listed in pending) and 19/20; own proofs show that survivors #0 (with every register zero at power-up), #3 and #19 change no output of the top, #9 only on a condition, #8 undecided | release_1_2 (9cc3758); proofs in top_mutants_3 |
+| scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,609 flops with the partitions, the top's own in the order of the clock tree | check-scan-pipe, check-scan-top in release_1_2 (9cc3758) |
+| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_2 (9cc3758); a stuck data bit and a stuck address bit each fail it in `make checks-bad` (release 1.1) |
+| four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the patched RTL and on the final netlists | check-xcheck, check-xcheck-netlist in release_1_2 (9cc3758) |
 
 The top alone has 50.8% of its flip-flops behind a clock gate, since the output slices' data
 registers and the error counters have none. Figures on paths, power or IR drop that touch
@@ -79,6 +80,63 @@ the SRAMs rest on the fakeram views, which have typical timing only, and are est
 The IR drop is measured at full-load power with the bumps fed as 16 um pads. Maps of the
 drop of each rail at each level, at 1.25 times full-load power, are in `doc/images`
 (`ir_pie_top_VSS.png` and the like).
+
+## Release 1.2
+
+Release 1.2 is commit 9cc3758. Its run (run record release_1_2) took 2 hours 9 minutes on
+this machine: 21 minutes for synthesis, the layouts of release 1.0 and the ECO, the new top,
+the views and the hand-off, 24 for the partition's sign-off run, and 78 for the top's with
+the project's layout checks beside it. It changes only the top. The partition is release
+1.1's, and the RTL, bench, outline, floorplan and partition sites stay as they were.
+
+Closed in this release:
+
+- The top's cells are counted by class and cause (run record top_area_1), and each class
+  was cut at its cause (run record top_area_2). Synthesis under the register policy free,
+  with the AOI and OAI gates of the smallest drives, merges the enables into the data
+  logic and absorbs inverters behind the flip-flops' inverted outputs (31,003 to 27,380
+  cells). Hold is repaired to 0 ps on the global routes and 3 ps routed, hold cells go in
+  first at the split of each stream input bit, so that an input's budget is paid once for
+  both slice registers, and the scan chains are stitched again in the order of the built
+  tree (9,303 to 3,929 hold cells). The top holds 48,119 placed cells against 57,132, and
+  its own cells take 30.8 mW at full load against 31.6.
+- The top's last hold check after routing reads sign-off's constraints of both modes, so
+  that it finds the same reference register for the port budgets as sign-off, and checks
+  the scan inputs too (it read some stream input paths 3 to 5 ps better than sign-off).
+- Setup at the top is +44.2 ps and hold +8.1 ps, against +5.2 and +1.7 ps, with the
+  ports, pins, pin order and outline of release 1.0 unchanged (frozen check).
+- The new configuration `pie_top-r12` judges the top, with a goal of 45,000 placed cells;
+  `make signoff`, `make handoff` and the checks take the new top, and CI synthesizes it
+  and runs its early check.
+
+Open:
+
+- `pie_top` is not signed off: the mutation score at the top is 25 of 30 against 26, as in
+  releases 1.0 and 1.1, since RTL and bench are unchanged, and three attempts have missed
+  it (run record top_mutants_3). No stimulus of the bench reaches a survivor: every output
+  of the top matched the original in every cycle of the twelve runs for all five. The
+  project's own proofs (`make check-mutant-proofs`, about an hour at 5 proofs side by side,
+  not in `make checks`) show that #0 (with every register zero at power-up), #3 and #19
+  change no output of the top, and six mutants that the bench catches fail the same proofs
+  (`make check-mutant-proofs-bad`). #9 is proved only on a condition on the context store's
+  contents that no proof here shows, and #8 stays undecided with its partition whole at the
+  top after up to two hours. So the row in `signoff/pending` stays with that evidence. The
+  command's own proof, which would set such mutants aside, stopped at a CPU limit of 20 s
+  with an empty log at every patience tried (4, 12 and 30), but with two survivors
+  unproved the row does not claim a fault of the command.
+- The top holds 48,119 placed cells against the release's target of 45,000 (goal open in
+  `signoff/pending`). The largest class left is setup repair's buffering after placement
+  (7,229 cells), which a pass over the whole design puts in once reset paths still fail
+  after resizing; a planned reset tree with sign-off's bound on the test bypass removed
+  that pass but left setup below release 1.1's, as did slice registers placed beside the
+  partitions' pins (run record top_area_2).
+- Two slacks are lower than in release 1.1, both with margin: hold across the partition
+  boundary in flat timing (+12.1 ps against +14 ps), since the routed hold repair now keeps
+  3 ps, and setup in shift mode (+0.137 ns against +0.212 ns), on the test bypass of
+  `presetn` to the APB outputs. Both stand in `signoff/pending`.
+- The BIST term of the ingress enable of release 1.1 clears a pipe's chain flag before
+  BIST; its loss shows at no port, so no test catches it (run record ingress_gate_eco).
+- Figures that rest on the typical-only SRAM views are estimates.
 
 ## Release 1.1
 
@@ -107,26 +165,10 @@ Closed in this release:
   `make handoff` delivers the ECO'd levels; CI runs the ECO configurations' lock, design and
   bench checks.
 
-Open:
-
-- `pie_top` is not signed off: the mutation score at the top is 25 of 30 against 26, in the
-  base and the ECO alike, and three attempts have missed it (run record top_mutants_3). No
-  stimulus of the bench reaches a survivor: every output of the top matched the original in
-  every cycle of the twelve runs for all five. The project's own proofs (`make
-  check-mutant-proofs`, about an hour at 5 proofs side by side, not in `make checks`) show
-  that #0, #3 and #19 change no output of the top, and six mutants that the bench catches
-  fail the same proofs (`make check-mutant-proofs-bad`). #9 is proved only on a condition
-  on the context store's contents that no proof here shows, and #8 stays undecided with its
-  partition whole at the top after up to two hours. So the row in `signoff/pending` stays with that
-  evidence. The command's own proof, which would set such mutants aside, stopped at a CPU
-  limit of 20 s with an empty log at every patience tried (4, 12 and 30), but with two
-  survivors unproved the row does not claim a fault of the command.
-- The BIST term of the new ingress enable clears a pipe's chain flag before BIST; its loss
-  shows at no port, so no test catches it (run record ingress_gate_eco).
-- The three workloads of the specification gain no power from the ECO, since their idle
-  pipes' root gates are closed. The gain is in an enabled idle pipe whose root gate is held
-  open: 1.11 mW a pipe, 8.89 mW for the chip (`make gate-power`, run record release_1_1).
-- Figures that rest on the typical-only SRAM views are estimates.
+The open items of release 1.1, the top's mutation score among them, are carried into
+release 1.2 above. The ECO's power gain is in an enabled idle pipe whose root gate is held
+open (1.11 mW a pipe, `make gate-power`). Release 1.1's top is still built by `make eco-top`
+and judged by `signoff/pie_top_eco.toml`.
 
 ## Release 1.0
 
@@ -166,43 +208,43 @@ coverage and mutant checks at both levels, applies the ECO's patches to a copy o
 checkout and runs the lock, design and bench checks of the ECO's configurations
 (`pie_pipe-eco`, `pie_top-eco`), takes the partition through global placement with checks
 for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected
-supplies, proves that netlist equal to the RTL, runs the early sign-off on both levels and
-holds the placed partition to the floorplan and scan targets. A trial on a clean checkout
-(commit 46d380b) passed 13 of 13 steps in 25 minutes at three threads a level
-(`CI_THREADS=3`), beside the release 1.1 run at 8 threads, and a trial on a clean checkout
-of c2225c0 (the same code) passed 13 of 13 in 21 minutes at the default of 7 threads a
-level on an otherwise idle machine. After the third attempt at the top's mutation score, a
-trial on a clean checkout of 38e380d passed 13 of 13 in 19 minutes at five threads a level,
-beside the mutant proofs. The two levels' function checks, side by side, take 11
-of those minutes, and the ECO's, side by side, 2.
+supplies, proves that netlist equal to the RTL, synthesizes both tops (release 1.0's and
+release 1.2's), runs the early sign-off on the partition and on both tops, and holds the
+placed partition to the floorplan and scan targets. A trial on a clean checkout of 308db44
+passed 15 of 15 steps in 31 minutes at three threads a level (`CI_THREADS=3`), beside the
+release 1.2 run at 8 threads. The two levels' function checks, side by side, take most of
+that time.
 
-`make signoff` builds both levels of release 1.0 from the checkout to GDS, applies the ECO
-to the routed partition (`make eco`), writes the hand-off views of the ECO'd levels
+`make signoff` builds the partition of release 1.1 from the checkout (the layout of release
+1.0 and the ECO on it, `make eco`), the top of release 1.2 around it (`make top-r12`) and
+the top of release 1.0 (the start of the new top's frozen check), writes the hand-off views
 (`make handoff`: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC of each level),
-runs the sign-off command on the ECO's configurations, recording its figures in
-`runs/signoff.csv`, and runs the project's own checks (`make checks`) on the ECO's final
-views: scan flush, four-state reset check, BIST, unit gates and flat timing on the final
-netlists, SLVT share and gated flops, channels, SRAM enables, workload power by level with
-the SRAMs apart, the IR budget and the IR maps. The checks that read only layouts run
-beside the top's sign-off run. It fails at the end if any of these failed.
-`make checks-bad` shows each of those checks failing on a bad input, the unit gate check on
-the release 1.0 netlists. `make signoff-base` judges the release 1.0 layouts with the base
-configurations, and `make checks CHECK_RELEASE=base` runs the checks on them. Other targets:
-`make synth-pipe`, `make synth-top`, `make place-pipe`, `make route-pipe`, `make gds-pipe`,
-`make views`, `make place-top`, `make gds-top`, `make top-views`, `make eco-src`,
-`make eco-synth`, `make eco-patch`, `make eco-pipe`, `make eco-views`, `make eco-top`,
-`make sim`, `make eq-pipe`, `make check-mutant-proofs`, `make gate-power` (the power of idle
-pipes with open root gates in release 1.0 and in the ECO), `make pictures`. `build/` may be a
-link to a folder elsewhere. Layouts are built at 8 threads (`NUM_CORES=8`, the default), as
-those in the table were, and a run repeats exactly at the same count.
+runs the sign-off command on `pie_pipe-eco` and `pie_top-r12`, recording its figures in
+`runs/signoff.csv`, and runs the project's own checks (`make checks`) on the final views:
+scan flush, four-state reset check, BIST, unit gates and flat timing on the final netlists,
+SLVT share and gated flops, channels, SRAM enables, workload power by level with the SRAMs
+apart, the IR budget and the IR maps. The checks that read only layouts run beside the
+top's sign-off run. It fails at the end if any of these failed. `make checks-bad` shows
+each of those checks failing on a bad input, the unit gate check on the release 1.0
+netlists. `make checks CHECK_RELEASE=eco` runs the checks on release 1.1's levels and
+`CHECK_RELEASE=base` on release 1.0's; `make signoff-base` judges the release 1.0 layouts
+with the base configurations. Other targets: `make synth-pipe`, `make synth-top`, `make
+synth-top-r12`, `make place-pipe`, `make route-pipe`, `make gds-pipe`, `make views`, `make
+place-top`, `make gds-top`, `make top-views`, `make place-top-r12`, `make grt-top-r12`, `make
+gds-top-r12`, `make top-r12-views`, `make eco-src`, `make eco-synth`, `make eco-patch`,
+`make eco-pipe`, `make eco-views`, `make eco-top`, `make sim`, `make eq-pipe`, `make
+check-mutant-proofs`, `make gate-power` (the power of idle pipes with open root gates in
+release 1.0 and in the ECO), `make pictures`, `make picture-top-r12`. `build/` may be a link
+to a folder elsewhere. Layouts are built at 8 threads (`NUM_CORES=8`, the default), and a
+run repeats exactly at the same count.
 
 ## Hand-off views
 
-`make handoff` writes the views of release 1.1, the ECO'd partition and the top that holds
-it, into `build/handoff/pie_top/` and `build/handoff/pie_pipe/` (`HANDOFF_RELEASE=base`
-gives those of release 1.0). The routed databases of the ECO stay in
-`build/eco/LEVEL/place/6_final.odb`, and those of release 1.0 in
-`build/LEVEL/place/6_final.odb`, with `6_final.def` beside each.
+`make handoff` writes the views of release 1.2, the ECO'd partition and the new top that
+holds it, into `build/handoff/pie_top/` and `build/handoff/pie_pipe/`
+(`HANDOFF_RELEASE=eco` gives those of release 1.1, `base` those of release 1.0). The routed
+databases stay in `build/r12/pie_top/place/6_final.odb` and
+`build/eco/pie_pipe/place/6_final.odb`, with `6_final.def` beside each.
 
 | view | files |
 |---|---|
