@@ -150,5 +150,7 @@ check 6 ps, where release 1.1 kept 10 ps at both. Setup in shift mode is +0.137 
 +0.212 ns, on the reset bypass of test mode to the APB outputs. Both stand in the pending
 list and the README.
 
-Not checked in this run: ``make checks-bad`` (each check failing on its bad input) was not
-run again; the checks are unchanged but for the cell counter of the plan's table.
+After the run, ``make checks-bad`` on the same build (01:29 to 01:53) ended with exit status
+0: each check failed on its bad input, among them a stuck data bit and stuck address bits of
+an SRAM failing BIST on the new top's netlist, and flat timing on a slowed copy
+(``boundary_setup_ns -0.129 is negative``).

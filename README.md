@@ -71,7 +71,7 @@ figures, where they differ, are in run record release_1_1.
 | coverage | sign-off coverage check | pie_pipe 99.8% of lines, 99.7% of branches; pie_top 99.8% of both | release_1_2 (9cc3758) |
 | mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20 on the patched RTL; pie_top 25/30 (83.3%, listed in pending) and 19/20; own proofs show that survivors #0 (with every register zero at power-up), #3 and #19 change no output of the top, #9 only on a condition, #8 undecided | release_1_2 (9cc3758); proofs in top_mutants_3 |
 | scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,609 flops with the partitions, the top's own in the order of the clock tree | check-scan-pipe, check-scan-top in release_1_2 (9cc3758) |
-| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_2 (9cc3758); a stuck data bit and a stuck address bit each fail it in `make checks-bad` (release 1.1) |
+| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_2 (9cc3758); a stuck data bit and a stuck address bit each fail it in `make checks-bad`, run on the release build after the release run |
 | four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the patched RTL and on the final netlists | check-xcheck, check-xcheck-netlist in release_1_2 (9cc3758) |
 
 The top alone has 50.8% of its flip-flops behind a clock gate, since the output slices' data
