@@ -28,21 +28,23 @@ $(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl $(BUILD)/stamps/$(1)_synth.sha $(2)
 	grep -h '^Note: \[\(FLOW-040\|PROOF-001\)\]' $$(@D)/synth.log
 endef
 
-# synthesis of release 1.2's top, with the register policy free and the inverting AOI and OAI
-# gates of the smallest drives: $(1) level, $(2) timing views
+# synthesis of the top from release 1.2 on, with the register policy free and the inverting
+# AOI and OAI gates of the smallest drives, run in the ECOs' patched copy: $(1) level, $(2)
+# timing views
 R12_SYNTH_ALLOW_CELLS := AOI*xp*_ASAP7* OAI*xp*_ASAP7*
 define r12_synthesis_rule
-$(R12)/$(1)/synth/$(1).v: tools/synth.tcl $(BUILD)/stamps/$(1)_synth.sha $(2)
+$(R12)/$(1)/synth/$(1).v: tools/synth.tcl $(ECO)/rtl.sha $(2)
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	SYNTH_REGISTER_POLICY=free SYNTH_ALLOW_CELLS='$(R12_SYNTH_ALLOW_CELLS)' $(SYNTHESIS) tools/synth.tcl $(1) $$(@D) $(SYNTH_THREADS) $(2) > $$(@D)/synth.log 2>&1 \
-	    || { tail -n 30 $$(@D)/synth.log; exit 1; }
+	cd $(ECO_SRC) && SYNTH_REGISTER_POLICY=free SYNTH_ALLOW_CELLS='$(R12_SYNTH_ALLOW_CELLS)' $(SYNTHESIS) $(abspath tools/synth.tcl) \
+	    $(1) $$(abspath $$(@D)) $(SYNTH_THREADS) $(abspath $(2)) > $$(abspath $$(@D))/synth.log 2>&1 \
+	    || { tail -n 30 $$(abspath $$(@D))/synth.log; exit 1; }
 	grep -h '^Note: \[\(FLOW-040\|PROOF-001\)\]' $$(@D)/synth.log
 endef
 
 # synthesis of the ECO's patched copy, run in that copy: $(1) level
 define eco_synthesis_rule
-$(ECO)/$(1)/synth/$(1).v: tools/synth.tcl $(ECO_SRC)/applied
+$(ECO)/$(1)/synth/$(1).v: tools/synth.tcl $(ECO)/rtl.sha
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	cd $(ECO_SRC) && $(SYNTHESIS) $(abspath tools/synth.tcl) $(1) $$(abspath $$(@D)) $(SYNTH_THREADS) \
