@@ -2,7 +2,9 @@ BUILD := build
 ECO := $(BUILD)/eco
 R12 := $(BUILD)/r12
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# the RTL patches of the ECOs, then the testbench's, each applying on those before it
+ECO_PATCHES := $(addprefix eco/,ingress_gate.patch context_read.patch core_settle.patch \
+    bench_ingress_gate.patch bench_context_read.patch bench_core_response.patch)
 RTL := $(wildcard rtl/*.sv)
 PIPE_RTL := $(addprefix rtl/,pie_pipe.sv pie_ingress.sv pie_tracker.sv pie_realign_strip.sv \
     pie_realign_insert.sv pie_realign_rotate.sv pie_guard.sv pie_guard_crc.sv pie_pi_check.sv \
@@ -47,13 +49,19 @@ synth-pipe: $(BUILD)/pie_pipe/synth/pie_pipe.v
 synth-top: $(BUILD)/pie_top/synth/pie_top.v
 synth-top-r12: $(R12)/pie_top/synth/pie_top.v
 
-# functional ECO of release 1.0: its patches applied to a copy of the RTL, bench and constraints
+# functional ECOs of release 1.0: their patches applied to a copy of the RTL, bench and constraints
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/models/*.sv constraints/*.sdc)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb constraints $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
+
+# the content of the copy's RTL and constraints, so that a change of the bench alone leaves
+# the ECOs' syntheses and layouts as they are
+$(ECO)/rtl.sha: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && sha256sum rtl/*.sv constraints/*.sdc | cmp -s - $(abspath $@) \
+	    || sha256sum rtl/*.sv constraints/*.sdc > $(abspath $@)
 
 $(eval $(call eco_synthesis_rule,pie_pipe))
 .PHONY: eco-src eco-synth
@@ -89,13 +97,22 @@ $(BUILD)/sim/verilator/%.log: $(BUILD)/sim/verilator/bench
 
 sim-verilator: $(foreach run,$(BENCH_RUNS),$(BUILD)/sim/verilator/$(run).log)
 
-# the same bench on the ECO's patched copy
-ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+# The same bench on the ECOs' patched copy, with the checker of the APB response registers,
+# which reaches inside the design and so stays out of the sign-off command's bench.
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES)) $(ECO_SRC)/tb/pie_response_check.sv
 $(ECO)/sim/verilator/bench: $(ECO_SRC)/applied
 	mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -j $(SIM_THREADS) --timescale $(BENCH_TIMESCALE) --Mdir $(@D)/obj \
 	    --top-module $(BENCH_TOP) -o $(abspath $@) $(ECO_BENCH_FILES) > $(@D)/build.log 2>&1 \
 	    || { tail -n 20 $(@D)/build.log; exit 1; }
+
+$(ECO)/sim/verilator/%.log: $(ECO)/sim/verilator/bench
+	$< +test=$* +period_ns=$(BENCH_PERIOD_NS) > $@.run 2>&1 || { tail -n 20 $@.run; exit 1; }
+	$(call bench_passed,$@.run)
+	mv $@.run $@
+
+.PHONY: eco-sim
+eco-sim: $(foreach run,$(BENCH_RUNS),$(ECO)/sim/verilator/$(run).log)
 sim: sim-simulator sim-verilator
 
 # every check of a landing
@@ -103,12 +120,12 @@ sim: sim-simulator sim-verilator
 ci:
 	bash scripts/ci.sh
 
-# Hand-off views of both levels: those of release 1.2, the ECO'd partition and the new top
-# that holds it (HANDOFF_RELEASE=eco gives release 1.1's top, base the layouts of release 1.0).
+# Hand-off views of both levels: the ECO'd partition and the top laid out around it
+# (HANDOFF_RELEASE=base gives the layouts of release 1.0).
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RELEASE ?= r12
 HANDOFF_PIPE := $(if $(filter base,$(HANDOFF_RELEASE)),$(BUILD)/pie_pipe,$(ECO)/pie_pipe)
-HANDOFF_TOP := $(if $(filter base,$(HANDOFF_RELEASE)),$(BUILD)/pie_top,$(if $(filter eco,$(HANDOFF_RELEASE)),$(ECO)/pie_top,$(R12)/pie_top))
+HANDOFF_TOP := $(if $(filter base,$(HANDOFF_RELEASE)),$(BUILD)/pie_top,$(R12)/pie_top)
 .PHONY: handoff
 handoff: $(HANDOFF_PIPE)/final/pie_pipe.spef $(HANDOFF_PIPE)/views/pie_pipe.lef \
 		$(HANDOFF_TOP)/final/pie_top.spef $(HANDOFF_TOP)/views/pie_top.lef
@@ -121,10 +138,9 @@ handoff: $(HANDOFF_PIPE)/final/pie_pipe.spef $(HANDOFF_PIPE)/views/pie_pipe.lef 
 	    $(addprefix $(HANDOFF_TOP)/views/pie_top_,slow.lib fast.lib typical.lib) \
 	    $(wildcard constraints/pie_top_*.sdc) constraints/pie_drive.sdc $(HANDOFF)/pie_top
 
-# Release 1.2 from a clean checkout: the partition of release 1.1 (the layout of release 1.0
-# and the ECO on it), the new top around it, the sign-off command on their configurations,
-# and the project's checks on their final netlists. The top of release 1.0 is built too, as
-# the start of the top's frozen check. The checks that read only layouts and netlists run
+# The release from a clean checkout: the layouts of release 1.0, the ECO on the partition, the
+# top laid out anew around it, the sign-off command on their configurations, and the project's
+# checks on their final netlists. The top of release 1.0 is the start of the top's frozen check. The checks that read only layouts and netlists run
 # beside the top's sign-off run, and those that read the sign-off reports after it. Every
 # level is judged and checked even when one fails, and the target fails if any did.
 .PHONY: signoff signoff-base

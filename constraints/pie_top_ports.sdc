@@ -39,8 +39,10 @@ set_output_delay {*}$apb_outside -max 4500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Every path between the two clocks is part of the APB handshake: a request or acknowledge
-# into a two-flop synchronizer, or data that stays stable while the request is up and is read
-# only after the synchronized request. One core cycle bounds each of them well inside the two
+# into a two-flop synchronizer, or data that is read only after the synchronized request or
+# acknowledge and stays stable while it can be read. After a core reset the core takes no
+# request for 31 cycles, so that a response acknowledged before the reset is loaded on the
+# APB side before it can change. One core cycle bounds each path well inside the two
 # synchronizer stages, and hold has no meaning between unrelated clocks.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]

@@ -312,13 +312,7 @@ PIPE_ECO_PLACE := $(PIPE_ECO)/place
 PIPE_ECO_FINAL := $(PIPE_ECO)/final
 PIPE_ECO_VIEWS := $(PIPE_ECO)/views
 PIPE_ECO_NETLIST := $(PIPE_ECO)/synth/pie_pipe.v
-TOP_ECO := $(ECO)/pie_top
-TOP_ECO_PLACE := $(TOP_ECO)/place
-TOP_ECO_FINAL := $(TOP_ECO)/final
-TOP_ECO_VIEWS := $(TOP_ECO)/views
 PIPE_ECO_ORFS = $(call orfs,pie_pipe,$(PIPE_ECO_NETLIST),$(PIPE_SDC),$(1),$(abspath $(PIPE_ECO)))
-TOP_ECO_ORFS = $(call orfs,pie_top,$(TOP_NETLIST),$(TOP_SDC),$(1) \
-	PIPE_VIEWS=$(abspath $(PIPE_ECO_VIEWS)) PIPE_GDS=$(abspath $(PIPE_ECO_FINAL))/pie_pipe.gds,$(abspath $(TOP_ECO)))
 # Stream inputs reach the unit gates at the root of the partition's tree, about 230 ps
 # before the registers' clock, so the patch joins them to a gate's enable last.
 ECO_LATE_INPUTS ?= 'in_t*'
@@ -371,47 +365,16 @@ $(PIPE_ECO_VIEWS)/pie_pipe.lef: $(PIPE_ECO_PLACE)/6_final.odb $(FLOW_DIR)/script
 	done
 	test -s $(@D)/pie_pipe_slow.lib && test -s $(@D)/pie_pipe_fast.lib && test -s $(@D)/pie_pipe_typical.lib
 
-# The top's own layout is that of release 1.0: its final database is taken as it is, and its
-# GDS is merged again with the ECO'd partition, whose views its own are written against.
-$(TOP_ECO_PLACE)/6_final.odb: $(TOP_PLACE)/6_final.odb $(TOP_FINAL)/pie_top.gds
-	rm -rf $(TOP_ECO_PLACE)
-	mkdir -p $(TOP_ECO_PLACE) $(TOP_ECO)/logs $(TOP_ECO)/reports
-	cp $(addprefix $(TOP_PLACE)/6_final.,odb def v sdc spef) $(TOP_ECO_PLACE)
 
-$(TOP_ECO_FINAL)/pie_top.gds: $(TOP_ECO_PLACE)/6_final.odb $(PIPE_ECO_FINAL)/pie_pipe.gds
-	rm -f $(TOP_ECO_PLACE)/6_final.gds $(TOP_ECO_PLACE)/6_1_merged.gds
-	$(call TOP_ECO_ORFS,do-gds)
-	mkdir -p $(TOP_ECO_FINAL)
-	cp $(TOP_ECO_PLACE)/6_final.def $(TOP_ECO_FINAL)/pie_top.def
-	cp $(TOP_ECO_PLACE)/6_final.v $(TOP_ECO_FINAL)/pie_top.v
-	cp $(TOP_ECO_PLACE)/6_final.gds $@
-
-$(TOP_ECO_FINAL)/pie_top.spef: $(TOP_ECO_FINAL)/pie_top.gds
-	cp $(TOP_ECO_PLACE)/6_final.spef $@
-
-$(TOP_ECO_FINAL)/pie_top_extracted.spef: $(TOP_ECO_FINAL)/pie_top.gds $(PIPE_ECO_VIEWS)/pie_pipe.lef $(FLOW_DIR)/scripts/extract_routed.tcl
-	$(call extract_final,$(TOP_ECO_FINAL)/pie_top.def,$@,$(PLATFORM_LEF)/fakeram_256x128.lef $(abspath $(PIPE_ECO_VIEWS))/pie_pipe.lef)
-
-$(TOP_ECO_VIEWS)/pie_top.lef: $(TOP_ECO_PLACE)/6_final.odb $(PIPE_ECO_VIEWS)/pie_pipe.lef $(FLOW_DIR)/scripts/top_views.tcl $(TOP_VIEWS_SDC)
-	! grep -q '^ *set_driving_cell' $(TOP_VIEWS_SDC)
-	mkdir -p $(@D)
-	for corner in slow fast typical; do \
-		$(call TOP_ECO_ORFS,run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner VIEWS_DIR=$(abspath $(TOP_ECO_VIEWS)) VIEWS_SDC=$(TOP_VIEWS_SDC)) || exit 1; \
-	done
-	test -s $(@D)/pie_top_slow.lib && test -s $(@D)/pie_top_fast.lib && test -s $(@D)/pie_top_typical.lib
-
-.PHONY: eco-patch eco-pipe eco-gds-pipe eco-views eco-top eco-top-views eco
+.PHONY: eco-patch eco-pipe eco-gds-pipe eco-views eco
 eco-patch: $(PIPE_ECO_PLACE)/patch.tcl
 eco-pipe: $(PIPE_ECO_PLACE)/6_final.odb
 eco-gds-pipe: $(PIPE_ECO_FINAL)/pie_pipe.gds
 eco-views: $(PIPE_ECO_VIEWS)/pie_pipe.lef
-eco-top: $(TOP_ECO_FINAL)/pie_top.gds
-eco-top-views: $(TOP_ECO_VIEWS)/pie_top.lef
-eco: $(PIPE_ECO_FINAL)/pie_pipe.spef $(PIPE_ECO_VIEWS)/pie_pipe.lef $(TOP_ECO_FINAL)/pie_top.spef $(TOP_ECO_VIEWS)/pie_top.lef
+eco: $(PIPE_ECO_FINAL)/pie_pipe.spef $(PIPE_ECO_VIEWS)/pie_pipe.lef
 
-# Release 1.2's top: its own synthesis and settings (flow/pie_top_r12), laid out around the
-# ECO'd partition of release 1.1, whose views and layout it reads.
+# The top from release 1.2 on: its own synthesis and settings (flow/pie_top_r12), laid out
+# around the ECO'd partition, whose views and layout it reads.
 TOP_R12 := $(R12)/pie_top
 TOP_R12_PLACE := $(TOP_R12)/place
 TOP_R12_FINAL := $(TOP_R12)/final

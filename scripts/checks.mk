@@ -3,9 +3,9 @@ include tools/checks.mk
 CHECK_DIR := $(BUILD)/checks
 CHECK_SCRIPTS := scripts
 
-# Inputs: the release's final views, those of release 1.2 (CHECK_RELEASE=r12, the default: the
-# ECO'd partition and the new top), of release 1.1 (CHECK_RELEASE=eco) or of the base layouts
-# (CHECK_RELEASE=base), whose placed views stand in before routing.
+# Inputs: the release's final views (CHECK_RELEASE=r12, the default: the ECO'd partition and
+# the top laid out around it) or those of the base layouts of release 1.0 (CHECK_RELEASE=base),
+# whose placed views stand in before routing.
 CHECK_RELEASE ?= r12
 ifeq ($(CHECK_RELEASE),base)
 CHECK_PIPE_DIR := $(BUILD)/pie_pipe
@@ -16,9 +16,9 @@ CHECK_RTL := rtl
 CHECK_BENCH := $(BUILD)/sim/verilator/bench
 else
 CHECK_PIPE_DIR := $(ECO)/pie_pipe
-CHECK_TOP_DIR := $(if $(filter eco,$(CHECK_RELEASE)),$(ECO)/pie_top,$(R12)/pie_top)
+CHECK_TOP_DIR := $(R12)/pie_top
 CHECK_PIPE_SIGNOFF := $(BUILD)/signoff/pie_pipe-eco
-CHECK_TOP_SIGNOFF := $(BUILD)/signoff/pie_top-$(CHECK_RELEASE)
+CHECK_TOP_SIGNOFF := $(BUILD)/signoff/pie_top-r12
 CHECK_RTL := $(ECO_SRC)/rtl
 CHECK_BENCH := $(ECO)/sim/verilator/bench
 endif
@@ -51,15 +51,16 @@ endef
 .PHONY: checks checks-bad check-scan-pipe check-scan-top check-scan-bad check-xcheck check-xcheck-netlist \
     check-xcheck-bad check-bist-pipe check-bist-top check-bist-bad check-cells check-cells-bad check-channels \
     check-channels-bad check-sram check-sram-bad check-power check-power-bad check-ir check-ir-bad check-ir-map \
-    check-ir-map-bad flat-timing flat-timing-bad check-gates check-gates-rtl check-gates-bad
+    check-ir-map-bad flat-timing flat-timing-bad check-gates check-gates-rtl check-gates-bad check-response \
+    check-response-bad
 
 # the checks of layouts and netlists, and those that read the sign-off runs' reports
 CHECKS_LAYOUT := check-scan-pipe check-scan-top check-xcheck check-xcheck-netlist check-bist-pipe check-bist-top \
-    check-gates check-cells check-channels check-sram check-power flat-timing
+    check-gates check-cells check-channels check-sram check-power flat-timing check-response
 CHECKS_REPORTS := check-ir check-ir-map
 checks: $(CHECKS_LAYOUT) $(CHECKS_REPORTS)
 checks-bad: check-scan-bad check-xcheck-bad check-bist-bad check-gates-bad check-cells-bad check-channels-bad check-sram-bad \
-    check-power-bad check-ir-bad check-ir-map-bad flat-timing-bad
+    check-power-bad check-ir-bad check-ir-map-bad flat-timing-bad check-response-bad
 
 # scan shift through every chain
 check-scan-pipe: $(CHECK_MODELS)
@@ -180,6 +181,28 @@ check-sram-bad:
 	$(call bad_case,sram,python3 $(CHECK_SCRIPTS)/sram_enables.py --log idle=tests/cases/sram_enables_idle_bad.log \
 	    --workloads idle,enabled 2 cycles for 0 accesses)
 
+# The APB response registers stay unchanged for a pclk period before the APB side loads them,
+# in the core_reset run with short core resets swept across core-register reads, on the
+# patched RTL and bench with the response checker.
+check-response: $(ECO)/sim/verilator/bench
+	mkdir -p $(CHECK_DIR)
+	$< +test=core_reset +period_ns=$(BENCH_PERIOD_NS) > $(CHECK_DIR)/response.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/response.log; exit 1; }
+	$(call bench_passed,$(CHECK_DIR)/response.log)
+	echo "check-response: core_reset with the response checker: pass"
+
+# the core registers of release 1.0, which answer a stale request right after a short core reset
+RESPONSE_BAD := $(CHECK_DIR)/bad/response
+check-response-bad: $(ECO_SRC)/applied
+	rm -rf $(RESPONSE_BAD) && mkdir -p $(RESPONSE_BAD)
+	! cmp -s rtl/pie_core_regs.sv $(ECO_SRC)/rtl/pie_core_regs.sv
+	verilator --binary --timing -Wno-fatal -j $(CHECK_THREADS) --timescale $(BENCH_TIMESCALE) --Mdir $(RESPONSE_BAD)/obj \
+	    --top-module $(BENCH_TOP) -o $(abspath $(RESPONSE_BAD))/bench \
+	    $(subst $(ECO_SRC)/rtl/pie_core_regs.sv,rtl/pie_core_regs.sv,$(ECO_BENCH_FILES)) > $(RESPONSE_BAD)/build.log 2>&1 \
+	    || { tail -n 20 $(RESPONSE_BAD)/build.log; exit 1; }
+	$(call bad_case,response,$(RESPONSE_BAD)/bench +test=core_reset +period_ns=$(BENCH_PERIOD_NS) > $(RESPONSE_BAD)/run.log 2>&1; \
+	    cat $(RESPONSE_BAD)/run.log; ! grep -q 'BENCH FAIL' $(RESPONSE_BAD)/run.log,BENCH FAIL: apb response changed at)
+
 # power of the workloads by level, from the activity of each layout's own netlist, SRAMs apart
 check-power: $(CHECK_MODELS)
 	$(call check_log,power,python3 $(CHECK_SCRIPTS)/power.py --pipe-netlist $(basename $(CHECK_PIPE_DEF)).v \
@@ -191,19 +214,6 @@ check-power: $(CHECK_MODELS)
 
 check-power-bad:
 	$(call bad_case,power,python3 $(CHECK_SCRIPTS)/power.py --table tests/cases/power_idle_high.tsv,idle standard-cell power)
-
-# power of enabled idle pipes with their root gates held open, on the final views of release
-# 1.0 and of the ECO: a measurement of what the ingress gate ECO saves, not a pass or fail
-GATE_POWER_VIEWS = --$(1)-pipe-netlist $(2)/pie_pipe/final/pie_pipe.v --$(1)-pipe-db $(2)/pie_pipe/final/pie_pipe.def \
-    --$(1)-pipe-spef $(2)/pie_pipe/final/pie_pipe.spef --$(1)-top-netlist $(2)/pie_top/final/pie_top.v \
-    --$(1)-top-db $(2)/pie_top/final/pie_top.def --$(1)-top-spef $(2)/pie_top/final/pie_top.spef \
-    --$(1)-partition-lib $(2)/pie_pipe/views/pie_pipe_typical.lib --$(1)-partition-lef $(2)/pie_pipe/views/pie_pipe.lef
-.PHONY: gate-power
-gate-power: $(CHECK_MODELS) $(foreach dir,$(BUILD) $(ECO),$(dir)/pie_pipe/final/pie_pipe.spef \
-		$(dir)/pie_pipe/views/pie_pipe.lef $(dir)/pie_top/final/pie_top.spef)
-	$(call check_log,gate_power,python3 $(CHECK_SCRIPTS)/gate_power.py $(call GATE_POWER_VIEWS,base,$(BUILD)) \
-	    $(call GATE_POWER_VIEWS,eco,$(ECO)) --models $(CHECK_MODELS) --threads $(CHECK_THREADS) \
-	    --session '$(CHECK_POWER_SESSION)' --work $(CHECK_DIR)/gate_power)
 
 # static IR drop of both levels at 1.25 times full-load power
 check-ir:

@@ -49,21 +49,21 @@ step "pie_pipe function" wait "$pipe_job"
 cat build/ci/pipe_function.log
 step "pie_top function" wait "$top_job"
 cat build/ci/top_function.log
-# the ECO's configurations on its patched copy of the RTL and bench, side by side
-eco_checks() {
-    local level="$1"
-    verdict "build/ci/${level}_eco.log" signoff run "signoff/pie_${level}_eco.toml" \
-        --only lock,design,bench -j 3 --out "build/signoff/ci_pie_${level}_eco" > /dev/null
+# the release's configurations on the ECOs' patched copy of the RTL and bench, side by side
+release_checks() {
+    local config="$1"
+    verdict "build/ci/${config}.log" signoff run "signoff/${config}.toml" \
+        --only lock,design,bench -j 3 --out "build/signoff/ci_${config}" > /dev/null
 }
 step "ECO copy" make eco-src
-eco_checks pipe &
+release_checks pie_pipe_eco &
 pipe_job=$!
-eco_checks top &
+release_checks pie_top_r12 &
 top_job=$!
 step "pie_pipe-eco function" wait "$pipe_job"
-cat build/ci/pipe_eco.log
-step "pie_top-eco function" wait "$top_job"
-cat build/ci/top_eco.log
+cat build/ci/pie_pipe_eco.log
+step "pie_top-r12 function" wait "$top_job"
+cat build/ci/pie_top_r12.log
 step "pie_pipe placement" make ci-place-pipe
 step "pie_pipe equivalence" make eq-pipe
 step "pie_pipe early" verdict build/ci/pipe_early.log \

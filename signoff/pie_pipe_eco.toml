@@ -64,17 +64,17 @@ reason = "reserved bits of the key entry and of the input tuser, which the speci
 [frozen]
 start = "build/pie_pipe/final/pie_pipe.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_21501_", "_21040_", "_21034_"]
-reason = "the five-input OR and the two inverters that fed the ingress gate's enable from the tready register drive nothing once the enable is rebuilt, so the ECO removes them"
+except = ["_21501_", "_21040_", "_21034_", "remap1777", "_22633_", "_22179_"]
+reason = "the five-input OR and the two inverters that fed the ingress gate's enable from the tready register, and the three gates of the context busy flag's old next state, drive nothing once the ECO rebuilds that logic, so it removes them"
 
-# bounds of the ingress gate's ECO, derived in the plan
+# bounds of the ECOs on the ingress gate and the context busy flag, derived in the plan
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 7
 
 [[goal]]
 figure = "cells_removed"
-max = 3
+max = 6
 
 [[goal]]
 figure = "cells_resized"
@@ -86,4 +86,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 55

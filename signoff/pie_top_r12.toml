@@ -56,7 +56,7 @@ reason = "held while the request is up; the core side loads them on its synchron
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.response_error", "u_core_regs.response_data"]
-reason = "held while the acknowledge is up; the APB side loads them on its synchronized acknowledge"
+reason = "held from the acknowledge until the next request is taken, which is at least 31 core cycles after a core reset; the APB side loads them on its synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
