@@ -84,7 +84,7 @@ First review
      - A short core reset during a key write. The core writes the key on the stale request
        while the APB side answers an error or OKAY depending on phase.
      - The core side decides the outcome and returns it with the acknowledge. A request
-       already up at the first sample after reset is answered with an error and no effect.
+       that has stayed up since the reset is answered with an error and no effect.
      - core_reset (reset pulses swept across a key-write handshake, outcome and key table
        checked)
    * - R10

@@ -123,7 +123,8 @@ The block is full scan, and each chain lies in one clock domain.
 
 The SRAMs are tested by the block's march C- BIST, started over APB:
 
-#. Disable all pipes (CTRL = 0) and wait until STATUS shows no pipe busy.
+#. Stop every input stream at a packet end, wait until STATUS shows no pipe busy, and
+   disable all pipes (CTRL = 0).
 #. Write 1 to BIST_CTRL.
 #. Poll BIST_STATUS until bit 1 (done) is set. The test takes about 5,120 core cycles.
 #. Read BIST_STATUS bit 3 (pass) and BIST_FAIL for the failing macros.
@@ -180,7 +181,7 @@ The error counters can be read at any time and are cleared by a write.
 
 A key write takes effect for lookups after it. A key must not be rewritten while a flow that
 uses it is in progress, and all packets of a flow must name the same key, because the flow's
-context is kept in the formats of that key. CTRL and KEY_WRITE are rejected while BIST runs.
+context is kept in the formats of that key. CTRL writes and KEY_WRITE are rejected while BIST runs.
 
 After a core reset alone, the keys are kept, the pipes are disabled and all contexts are
 invalid. Software enables the pipes again, and each flow restarts with ``flow_start``. A

@@ -252,7 +252,10 @@ Register map
 
 Registers are 32 bits wide at word addresses. Registers in the APB domain answer in the
 first access cycle. Registers in the core domain are reached through a handshake and
-answer after a few ``pclk`` cycles, and only then with their outcome.
+answer only then with their outcome. Outside a core reset, at the rated clocks, an access
+to one of them has 4 ``pclk`` wait cycles, and 5 when it directly follows another
+core-register access. The core domain takes no access in the 31 core cycles after a core
+reset.
 
 ====== ============ ====== ====== ===========================================================
 offset name         domain access description
@@ -262,7 +265,10 @@ offset name         domain access description
 0x010  CTRL         core   RW     [7:0] pipe enable (bits 0 to 3 for ``u_rx0`` to ``u_rx3``,
                                   4 to 7 for ``u_tx0`` to ``u_tx3``), [8] root clock gate
                                   override, reset 0
-0x014  STATUS       core   RO     [7:0] pipe busy, [8] BIST running
+0x014  STATUS       core   RO     [7:0] pipe busy, [8] BIST running. A busy bit is the
+                                  pipe's ``busy``, set while a beat or descriptor request is
+                                  in the pipe, while a packet is partly taken, and while
+                                  BIST runs (STATUS reads 0x1FF during BIST)
 0x020  KEY_DATA0    APB    RW     key entry bits 31:0 for the next key write
 0x024  KEY_DATA1    APB    RW     key entry bits 63:32
 0x028  KEY_DATA2    APB    RW     key entry bits 95:64
@@ -314,20 +320,22 @@ flows A, B, A with A's write-back still      the second packet of A waits for A'
 outstanding                                  and then reads the context
 APB access to a core register during a       ``apb_pready`` stays low until the core
 core reset                                   domain has left reset and answered
-request still up at the core's first sample  answered with ``apb_pslverr`` and no effect.
-after a core reset                           If the core had already written a key before
+request up from a core reset until the core  answered with ``apb_pslverr`` and no effect.
+takes it, 31 cycles after the reset          If the core had already written a key before
                                              the reset, the entry holds either the whole old
                                              or the whole new value, the same in both copies,
                                              and software must write it again
 BIST start while BIST runs, a pipe is        refused: BIST_STATUS[2] is set, the access
 enabled, or any pipe was not idle in the     itself completes without error
 cycle before (see below)
-CTRL or KEY_WRITE while BIST runs            ``apb_pslverr`` and no effect
+CTRL write or KEY_WRITE while BIST runs      ``apb_pslverr`` and no effect
 pipe disabled in the middle of a packet      the packet is accepted to its end, and the next
                                              packet waits at the input port
 APB reset alone                              the APB side returns to idle and finishes the
                                              return to zero of any handshake in flight.
-                                             Traffic, keys and core registers are kept
+                                             Traffic, keys and core registers are kept.
+                                             ``apb_pready`` is low up to the third rising
+                                             edge of ``pclk`` after ``presetn`` rises
 core reset alone                             every pipe is flushed, context valid bits,
                                              counters, CTRL and BIST status are cleared, and
                                              the key table keeps its contents
@@ -349,8 +357,9 @@ part of a packet shows ``busy`` in STATUS, so software finishes every packet bef
 starts BIST.
 
 KEY_DATA0 to KEY_DATA3 and SCRATCH are cleared by the APB reset. An access that an APB reset
-cuts short may still take effect in the core domain. Each reset must be held for at least
-four cycles of its own clock, with the clock running.
+cuts short may still take effect in the core domain. A KEY_WRITE cut short writes the
+KEY_DATA values from before the reset, so the entry is wholly old or wholly new. Each reset
+must be held for at least four cycles of its own clock, with the clock running.
 
 Partition ports (``pie_pipe``)
 ------------------------------
@@ -366,8 +375,8 @@ in_tkeep         in    16
 in_tlast         in    1
 in_tuser         in    64
 in_tvalid        in    1
-in_tready        out   1       registered. The top may hand over up to two more beats
-                               after it falls at the pin, and the partition accepts them.
+in_tready        out   1       registered. A beat moves in a cycle in which ``in_tvalid``
+                               and ``in_tready`` are both high.
 out_tdata        out   128     output stream, from the egress output register
 out_tkeep        out   16
 out_tlast        out   1

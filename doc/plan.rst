@@ -294,8 +294,13 @@ packet at the head of the FIFO it applies these rules in order:
    written, then reads the context. This is the A, B, A case with a short B.
 #. Any other packet reads the context at once.
 
-Only rule 3 costs cycles, at most about six for each packet it delays, and it never applies
-to a flow whose packets follow each other directly.
+A read lands in the context store's one read register. The tracker, the guard engine and
+the checker take their start fields from it as the reading packet's first beat passes
+them, so a read waits until the first beat of the last packet that read has left stage 5.
+Packets that read nothing do not hold the register.
+
+Rule 3 costs at most about six cycles for each packet it delays, and it never applies to a
+flow whose packets follow each other directly.
 
 Top
 ---
@@ -417,18 +422,23 @@ The core side decides each outcome as follows.
      - outcome
    * - request seen for the first time
      - done, with its effect
-   * - CTRL or KEY_WRITE while BIST runs
+   * - CTRL write or KEY_WRITE while BIST runs
      - error, no effect
-   * - request already up at the core's first sample after a core reset
+   * - request up from a core reset until the core takes it
      - error, no effect
    * - BIST_CTRL start while a pipe is enabled, a beat is in a pipe, a descriptor is
        outstanding or BIST runs
      - done, the start is refused and BIST_STATUS[2] is set
 
-The request synchronizer of the core side has no reset. Its first sample after a core reset
-therefore shows the request as it is, and a request left over from before the reset is
-recognized as stale. An access that meets a long core reset waits with ``apb_pready`` low,
-and it is answered with an error once the reset ends.
+The request synchronizer of the core side has no reset, so it shows the request as it is
+from the first cycle after a core reset. A request that has stayed up since the reset may be
+left over from before it, and is recognized as stale. An access that meets a long core reset
+waits with ``apb_pready`` low, and it is answered with an error once the reset ends.
+
+The core side takes no request in the 31 cycles after a core reset. A short core reset can
+clear the acknowledge after the APB side has seen it, and the APB side then loads the
+response registers up to three ``pclk`` edges later. At the rated clocks the wait puts any
+new answer after that load, and the APB side has dropped the request by then.
 
 A short core reset can fall after the core has written a key and before the APB side has
 seen the acknowledge. The acknowledge is then cleared by the reset, the request is still up
@@ -436,10 +446,12 @@ at the first sample, and the access ends with an error although the key was writ
 entry holds the whole old or the whole new value in both copies, and software must write it
 again.
 
-An APB reset drops the request one or two ``pclk`` cycles after ``presetn`` falls. The core
-side acts within a few core cycles of a rising request. An access whose request was up
-therefore has its effect, although its answer is lost. The APB side leaves reset idle and
-waits for the acknowledge to fall before it raises a new request.
+An APB reset drops the request one or two ``pclk`` cycles after ``presetn`` falls. Outside
+the wait after a core reset, the core side reads KEY_DATA0 to KEY_DATA3 within four core
+cycles of a rising request. An access whose request was up therefore takes
+effect, although its answer is lost, and a KEY_WRITE cut short writes the KEY_DATA values
+from before the reset. The APB side leaves reset idle and waits for the acknowledge to fall
+before it raises a new request.
 
 Throughput
 ----------
@@ -500,7 +512,8 @@ partition's ``rst_n`` comes from a register in the spine beside it.
    * - after release
      - pipes stay disabled until CTRL is written, and each flow starts again with
        ``flow_start``
-     - the next access is served normally
+     - ``apb_pready`` is low up to the third rising edge of ``pclk`` after ``presetn``
+       rises, and the next access is served normally
 
 A core reset during BIST stops the test and leaves the SRAMs partly written. All keys must
 then be written again.
@@ -611,6 +624,31 @@ rest built from the resynthesized logic with the accepted beat held at 0. New ce
 next drive strength and the free sites nearest to their drivers and loads, and the filler
 and decap cells under them are removed and the gaps filled again. Equivalence with the
 patched RTL is proved at sign-off.
+
+Context busy flag in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 builds the next state of the context busy flag (section Hazards) by a second
+functional ECO on the routed partition of release 1.0, applied in the same run as the ingress
+gate's and kept as a patch of the RTL beside it. In the release 1.0 netlist the flag's next
+state ends in a chain of three gates (an OR3, an AO21 and an OAI31) that drive nothing else.
+The new next state (set by a dispatch that read, else cleared by the release, else held,
+under the reset term) is a function of the same nets, and three gates build it. The bounds of
+the two ECOs add up.
+
+=================== ====== ==================================================================
+ECO figure          bound  derivation
+=================== ====== ==================================================================
+cells added         7      4 for the ingress gate, 3 for the flag's next state
+cells removed       6      3 for the ingress gate, the flag's 3 old gates
+cells resized       0      no other cell changes
+cells moved         0      new cells take free sites (filler or decap cells)
+nets routed again   55     5 pins for each of 7 added cells, 10 pins on each ECO's removed cells
+=================== ====== ==================================================================
+
+The top's change in release 1.3, the wait of the core registers after a core reset (section
+APB and the core-domain handshake), adds registers, so the top is laid out anew, with the
+settings of release 1.2, around the partition.
 
 Test
 ----
