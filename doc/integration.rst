@@ -217,18 +217,19 @@ SDC         constraints of each level for the functional and shift modes, the
             flow's variant and, for the partition, the view variant
 =========== =====================================================================
 
-The views are those of release 1.2: the partition of release 1.1, after its ingress gate
-ECO, and the top of release 1.2, laid out anew around it with the ports, pins, pin order and
-outline of release 1.0. The standard cells and SRAM models are referenced from the ASAP7 kit
-and are not part of the hand-off. The routed databases stay in the build folder
-(``build/eco/pie_pipe/place/6_final.odb`` and ``build/r12/pie_top/place/6_final.odb``, with
-``6_final.def`` beside each), those of release 1.1's top under ``build/eco/pie_top`` and
-those of release 1.0 under ``build/pie_pipe`` and ``build/pie_top``.
+The views are those of release 1.3: the partition of release 1.0 after its two ECOs (the
+ingress gate and the context busy flag), and the top of release 1.3, laid out anew around
+it with the ports, pins, pin order and outline of release 1.0. The standard cells and SRAM
+models are referenced from the ASAP7 kit and are not part of the hand-off. The routed
+databases stay in the build folder (``build/eco/pie_pipe/place/6_final.odb`` and
+``build/r12/pie_top/place/6_final.odb``, with ``6_final.def`` beside each), and those of
+release 1.0 under ``build/pie_pipe`` and ``build/pie_top``.
 
-The ECO adds 45 ps to the setup that each partition asks on ``in_tvalid`` (251 ps at the
+The partition's views have the timing of release 1.1's. Against release 1.0, the ingress
+gate ECO adds 45 ps to the setup that each partition asks on ``in_tvalid`` (251 ps at the
 slow corner) and 38 ps to its ``in_tready`` clock to output, so a chip that timed release
-1.0's views must time release 1.1's again. The top of release 1.2 has the pins of release
-1.0 and 1.1, but its own timing views, which a chip must read again.
+1.0's views must time these again. The top of release 1.3 has the pins of releases 1.0 to
+1.2, but its own timing views, which a chip must read again.
 
 Known limits
 ------------

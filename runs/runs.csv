@@ -65,3 +65,8 @@ top_area_E4,2026-12-21,41a677f,pie_top,6_final,0.0077,0.000,0.0043,,0,,,53737,re
 top_area_C1,2026-12-21,166d87d+,pie_top,6_final,0.0214,0.000,0.0060,,0,,,50485,E4 with AOI/OAI gates of the smallest drives in synthesis and hold cells at each stream bit's split; last hold check on sign-off's constraints of both modes; signoff --only slack
 top_area_C2,2026-12-21,6177893,pie_top,6_final,0.0442,0.000,0.0081,,0,,,48119,C1 with the scan chains stitched again in tree order (hold cells 3929); signoff --only slack setup +0.0442 hold +0.0081 ns; equiv and rtl pass
 release_1_2_top,2026-12-22,9cc3758,pie_top,signoff,0.044,0.000,0.0081,,0,7092.9,,48119,release 1.2 run on a clean checkout: new top around release 1.1's partition; pie_top-r12 sign-off (78 min at -j 8 beside the layout checks): SIGNOFF OPEN with 27 passed; open: mutants 25 of 30 and goal placed_cells 48119 against 45000 (pending); frozen ports/pins/pin order/outline 0 changes; flat timing boundary hold +0.012 ns
+pipe_eco_5,2026-12-22,7109db4,pie_pipe,6_final,0.047,0.000,0.012,,0,4209.7,59.2,25361,ingress gate and context busy flag ECOs on release 1.0's routed partition in one run: 7 cells added 6 removed 0 moved or resized 30 nets rerouted; signoff --only frozen equiv slack: setup +0.0575 hold +0.0124 ns
+top_r12_again,2026-12-23,af4466a,pie_top,6_final,0.056,0.000,0.009,,0,,,48119,release 1.2's top built again on this machine (make top-r12 at af4466a): 48119 routed cells and 3929 hold cells as in release_1_2; tree 1070 leaf buffers depth 6-13
+top_r13_1,2026-12-22,7109db4,pie_top,6_final,0.016,0.000,0.009,,0,6994.3,,50094,top with the core registers' wait laid out with release 1.2's settings around the ECO'd partition: tree 1226 leaf buffers depth 7-17 and 40 ps later; hold cells 5861; signoff --only slack setup +0.0094 hold +0.0074 ns
+release_1_3_pipe,2026-12-23,cf63dc2,pie_pipe,signoff,0.057,0.000,0.012,,0,4209.7,59.2,25361,release 1.3 run on a clean checkout: release 1.0's layout with the ingress gate and context busy ECOs; pie_pipe-eco sign-off (24 min at -j 8): SIGNOFF PASS with 29 checks; frozen 7 added 6 removed 0 moved 30 nets rerouted
+release_1_3_top,2026-12-23,cf63dc2,pie_top,signoff,0.009,0.000,0.0074,,0,6994.3,,50094,release 1.3 run: top laid out anew with the core registers' wait; pie_top-r12 sign-off (60 min at -j 8 beside the layout checks): SIGNOFF OPEN with 28 passed; open: mutants 25 of 30 and goal placed_cells 50094 against 45000; flat timing boundary hold +0.011 ns shift setup +0.143 ns

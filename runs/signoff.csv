@@ -19,18 +19,18 @@ pie_pipe-eco,bench_descriptor_cycles,7
 pie_pipe-eco,bench_min_direction_gbps,494.66
 pie_pipe-eco,bench_steady_end_ns,5164
 pie_pipe-eco,bench_steady_start_ns,1164
-pie_pipe-eco,cell_area_um2,4209.51
+pie_pipe-eco,cell_area_um2,4209.65
 pie_pipe-eco,core_area_um2,9555.15
 pie_pipe-eco,die_area_um2,9555.15
 pie_pipe-eco,excepted_endpoints,0
 pie_pipe-eco,exceptions,2
 pie_pipe-eco,hold_slack_ns,0.012446
 pie_pipe-eco,period_ns,1
-pie_pipe-eco,power_mw,21.1498
-pie_pipe-eco,setup_slack_ns,0.057478
-pie_pipe-eco,synth_cells,20298
+pie_pipe-eco,power_mw,21.1499
+pie_pipe-eco,setup_slack_ns,0.057491
+pie_pipe-eco,synth_cells,20259
 pie_pipe-eco,timed_endpoints,26030
-pie_pipe-eco,wire_length_um,134673
+pie_pipe-eco,wire_length_um,134710
 pie_top,bench_descriptor_cycles,7
 pie_top,bench_min_direction_gbps,494.66
 pie_top,bench_steady_end_ns,5164
@@ -69,16 +69,16 @@ pie_top-r12,bench_descriptor_cycles,7
 pie_top-r12,bench_min_direction_gbps,494.66
 pie_top-r12,bench_steady_end_ns,5164
 pie_top-r12,bench_steady_start_ns,1164
-pie_top-r12,cell_area_um2,7092.85
+pie_top-r12,cell_area_um2,6994.33
 pie_top-r12,core_area_um2,126061
 pie_top-r12,die_area_um2,126095
-pie_top-r12,excepted_endpoints,9866
+pie_top-r12,excepted_endpoints,9876
 pie_top-r12,exceptions,12
-pie_top-r12,hold_slack_ns,0.008056
+pie_top-r12,hold_slack_ns,0.007402
 pie_top-r12,max_delays_ns,6
 pie_top-r12,period_ns,1
-pie_top-r12,power_mw,219.383
-pie_top-r12,setup_slack_ns,0.044154
-pie_top-r12,synth_cells,27778
-pie_top-r12,timed_endpoints,46562
-pie_top-r12,wire_length_um,779818
+pie_top-r12,power_mw,218.579
+pie_top-r12,setup_slack_ns,0.009436
+pie_top-r12,synth_cells,27898
+pie_top-r12,timed_endpoints,46582
+pie_top-r12,wire_length_um,788664

@@ -9,30 +9,31 @@ four receive and four transmit) sit in a top level (`pie_top`) that holds the ke
 the descriptor fan-out, the port register slices, the error counters, BIST control and a
 32-bit APB4 port. It is built in ASAP7 from hand-written SystemVerilog.
 
-![pie_top of release 1.2, routed](doc/images/pie_top_routed.png)
+![pie_top of release 1.3, routed](doc/images/pie_top_routed.png)
 
-The picture is the routed top of release 1.2 without its wires: the receive partitions in
+The picture is the routed top of release 1.3 without its wires: the receive partitions in
 the west column, the transmit partitions mirrored in the east column, the two key-table
 SRAMs back to back in the spine, and the top's own cells in the spine, the strips and the
 margins, with the stream pins at the mouths of the channels.
 
-**Release 1.2: commit 9cc3758, not signed off.** Release 1.2 lays the top out anew around
-the partition of release 1.1, from the same RTL, bench and floorplan, to take back the area
-that the flow had added (run records top_area_1 and top_area_2). The top falls from 57,132
-to 48,119 placed cells, 3,929 of them hold cells against 9,303, and its standard-cell power
-at full load from 31.6 to 30.8 mW. It was built and judged from a clean checkout by
-`make signoff` (run record release_1_2). `pie_pipe-eco` gives SIGNOFF PASS with 28 checks,
-and `pie_top-r12` gives SIGNOFF OPEN with 27 checks passed, slack, IR drop, clocks,
-DRC, LVS, equivalence and the frozen ports, pins, pin order and outline of release 1.0 among
-them. Its open checks are the mutation score of the testbench at the top (25 of 30 against
-26, as before, since RTL and bench are unchanged) and the release's own target of 45,000
-placed cells (48,119). In the clean folder the lock check had no locked limits to compare
-with, and it passed at both levels when run afterwards on the same checkout with them
-beside it. Every project check passes.
+**Release 1.3: commit cf63dc2, not signed off.** Release 1.3 mends two faults of the RTL:
+a context read that was reloaded before the packet that made it had used it, and an APB
+response that a short core reset could rewrite while the APB side loaded it (run record
+release_1_3). The partition takes its fix as a second functional ECO on the routed partition
+of release 1.0, beside the ingress gate's, and the top, whose fix adds registers, is laid
+out anew with the settings of release 1.2. It was built and judged from a clean checkout by
+`make signoff`. `pie_pipe-eco` gives SIGNOFF PASS with 29 checks, and `pie_top-r12` gives
+SIGNOFF OPEN with 28 checks passed, slack, IR drop, clocks, DRC, LVS, equivalence and the
+frozen ports, pins, pin order and outline of release 1.0 among them. Its open checks are the
+mutation score of the testbench at the top (25 of 30 against 26, the same five survivors as
+before) and release 1.2's target of 45,000 placed cells (50,094). Every project check
+passes. The top's setup margin fell from +44.2 to +9.4 ps and its hold cells rose from 3,929
+to 5,861, since its clock tree came out 40 ps later than release 1.2's.
 
 ## RTL freeze
 
-The RTL is frozen at commit 541c92b. The partition outline is 69.12 x 138.24 um (1,280
+The RTL is frozen at commit 541c92b. Releases 1.1 and 1.3 change it by patches in `eco/`,
+which the build applies to a copy. The partition outline is 69.12 x 138.24 um (1,280
 sites by 512 rows) and the die 209.088 x 603.072 um, fixed by the placed utilization of
 `pie_pipe`, 55.7% against the target of 56% (check-floorplan on pipe_route_5). The outline
 is a goal of the locked limits at both levels. Coverage runs in CI from this commit on, and
@@ -40,39 +41,40 @@ later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure comes from the release run release_1_2 (commit 9cc3758, a clean checkout,
-`make signoff`): the partition of release 1.1 (`pie_pipe`, 25,361 cells), the top of
-release 1.2 around it (`pie_top`), their sign-off runs `pie_pipe-eco` and `pie_top-r12`, and
-the project's checks on their final netlists, DEFs and extracted wires. Release 1.1's
-figures, where they differ, are in run record release_1_1.
+Every figure comes from the release run release_1_3 (commit cf63dc2, a clean checkout,
+`make signoff`): the partition of release 1.0 with its two ECOs (`pie_pipe`, 25,361 cells),
+the top of release 1.3 around it (`pie_top`), their sign-off runs `pie_pipe-eco` and
+`pie_top-r12`, and the project's checks on their final netlists, DEFs and extracted wires.
+Release 1.2's figures, where they differ, are in run record release_1_2.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.0575 ns, hold +0.0124 ns; pie_top setup +0.0442 ns, hold +0.0081 ns at the fast corner (release 1.1: +0.0052 and +0.0017 ns) | sign-off runs of release_1_2 (9cc3758) |
-| flat timing across both levels | every mode and corner | func slow setup +0.045 ns, fast hold +0.008 ns; across the partition boundary +0.071 ns setup and +0.012 ns hold (release 1.1: +0.014 ns, in `signoff/pending`); shift mode setup +0.137 ns (release 1.1: +0.212 ns, in `signoff/pending`), hold +0.008 ns, with both layouts extracted as at sign-off | flat-timing in release_1_2 (9cc3758) |
-| pie_pipe sign-off | SIGNOFF PASS | PASS, 28 checks (`pie_pipe-eco`, with the ECO's frozen check and goals); lock passed apart | release_1_2 (9cc3758) |
-| pie_top sign-off | SIGNOFF PASS | OPEN, 27 checks pass (slack, IR, electrical, clocks, crossings, equivalence, DRC, LVS, gate-level simulation, coverage, frozen, levels among them); lock passed apart; mutants (25 of 30) and the goal of 45,000 placed cells (48,119) open, in `signoff/pending` | release_1_2 (9cc3758) |
-| top cells | at most 45,000 routed cells (release 1.2) | 48,119 (57,132 in release 1.1): synthesized logic 27,380 (31,003), hold cells 3,929 (9,303), clock tree 1,237 (1,381), port buffers 2,844 (2,787), repair buffers and rebuilt logic 12,729 (12,658), counted by origin in the plan (Cells) | release_1_2 (9cc3758); top_area_1, top_area_2 |
-| top standard-cell power | below 31.6 mW at full load (release 1.2) | 30.77 mW at full load, 15.53 mW with two pipes, 11.26 mW idle (31.60, 16.02 and 11.52 mW in release 1.1) | check-power in release_1_2 (9cc3758) |
-| full-load power | measured by sign-off | 219.4 mW at the typical corner for the chip, each partition with its own run (estimate: SRAMs at the figures of the specification) | release_1_2 (9cc3758) |
-| partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed with taps | pipe_route_5; check-channels in release_1_2 (9cc3758) |
-| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels in release_1_2 (9cc3758) |
-| SLVT share of cells | at most 32% | 1.72% (pie_pipe 1.6%, pie_top 2.3%) | check-cells in release_1_2 (9cc3758) |
-| idle standard-cell power | at most 15% of full load | 9.45% (11.8 of 125.1 mW of standard cells, typical corner) | check-power with extracted wires in release_1_2 (9cc3758) |
-| two-pipe standard-cell power | at most 35% of full load | 31.61% (39.5 of 125.1 mW) | check-power in release_1_2 (9cc3758) |
-| flops behind a clock gate | at least 90% | 91.92% over the chip (pie_pipe 99.9%, pie_top alone 50.8%) | check-cells in release_1_2 (9cc3758) |
-| unit clock gates of an idle pipe | each unit gate open only while its unit works (the plan, Clock gating) | 0 edges of all 64 unit gates in idle cycles with the root gates held open | check-gates in release_1_2 (9cc3758) |
-| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram in release_1_2 (9cc3758) |
-| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17%; pie_top VDD 1.55%, VSS 1.42% at full load (1.94% and 1.78% at 1.25 x); both levels summed at 1.25 x: 2.16% on the worse rail | sign-off runs and check-ir in release_1_2 (9cc3758) |
-| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run in release_1_2 (9cc3758) |
-| guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | pie_pipe-eco sign-off run in release_1_2 (9cc3758) |
-| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s (receive 502.27) | bench full_load run in release_1_2 (9cc3758) |
-| cells | about 217,000 with 18 SRAMs | 8 x 25,361 routed pie_pipe + 48,119 routed pie_top = 251,007 (the plan gives them by origin) | release_1_2 (9cc3758) |
-| coverage | sign-off coverage check | pie_pipe 99.8% of lines, 99.7% of branches; pie_top 99.8% of both | release_1_2 (9cc3758) |
-| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20 on the patched RTL; pie_top 25/30 (83.3%, listed in pending) and 19/20; own proofs show that survivors #0 (with every register zero at power-up), #3 and #19 change no output of the top, #9 only on a condition, #8 undecided | release_1_2 (9cc3758); proofs in top_mutants_3 |
-| scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,609 flops with the partitions, the top's own in the order of the clock tree | check-scan-pipe, check-scan-top in release_1_2 (9cc3758) |
-| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_2 (9cc3758); a stuck data bit and a stuck address bit each fail it in `make checks-bad`, run on the release build after the release run |
-| four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the patched RTL and on the final netlists | check-xcheck, check-xcheck-netlist in release_1_2 (9cc3758) |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.0575 ns, hold +0.0124 ns; pie_top setup +0.0094 ns, hold +0.0074 ns at the fast corner (release 1.2: +0.0442 and +0.0081 ns) | sign-off runs of release_1_3 (cf63dc2) |
+| flat timing across both levels | every mode and corner | func slow setup +0.009 ns, fast hold +0.007 ns; across the partition boundary +0.062 ns setup and +0.011 ns hold (release 1.1: +0.014 ns, in `signoff/pending`); shift mode setup +0.143 ns (release 1.1: +0.212 ns, in `signoff/pending`), hold +0.007 ns, with both layouts extracted as at sign-off | flat-timing in release_1_3 (cf63dc2) |
+| pie_pipe sign-off | SIGNOFF PASS | PASS, 29 checks (`pie_pipe-eco`, with the ECOs' frozen check and goals, and the lock) | release_1_3 (cf63dc2) |
+| pie_top sign-off | SIGNOFF PASS | OPEN, 28 checks pass (slack, IR, electrical, clocks, crossings, equivalence, DRC, LVS, gate-level simulation, coverage, frozen, levels, lock among them); mutants (25 of 30) and the goal of 45,000 placed cells (50,094) open, in `signoff/pending` | release_1_3 (cf63dc2) |
+| top cells | at most 45,000 routed cells (release 1.2) | 50,094 (48,119 in release 1.2): synthesized logic 27,720, hold cells 5,861, clock tree 1,405, port buffers 2,614, repair buffers and rebuilt logic 12,494, counted by origin in the plan (Cells) | release_1_3 (cf63dc2); top_area_1, top_area_2 |
+| top standard-cell power | below 31.6 mW at full load (release 1.2) | 29.95 mW at full load, 15.64 mW with two pipes, 11.41 mW idle (30.77, 15.53 and 11.26 mW in release 1.2) | check-power in release_1_3 (cf63dc2) |
+| full-load power | measured by sign-off | 218.6 mW at the typical corner for the chip, each partition with its own run (estimate: SRAMs at the figures of the specification) | release_1_3 (cf63dc2) |
+| partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed with taps | pipe_route_5; check-channels in release_1_3 (cf63dc2) |
+| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels in release_1_3 (cf63dc2) |
+| SLVT share of cells | at most 32% | pie_pipe 1.6%, pie_top 3.5% | check-cells in release_1_3 (cf63dc2) |
+| idle standard-cell power | at most 15% of full load | 9.63% (11.97 of 124.28 mW of standard cells, typical corner) | check-power with extracted wires in release_1_3 (cf63dc2) |
+| two-pipe standard-cell power | at most 35% of full load | 31.90% (39.65 of 124.28 mW) | check-power in release_1_3 (cf63dc2) |
+| flops behind a clock gate | at least 90% | 91.92% over the chip (pie_pipe 99.9%, pie_top alone 50.8%) | check-cells in release_1_3 (cf63dc2) |
+| unit clock gates of an idle pipe | each unit gate open only while its unit works (the plan, Clock gating) | 0 edges of all 64 unit gates in idle cycles with the root gates held open | check-gates in release_1_3 (cf63dc2) |
+| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram in release_1_3 (cf63dc2) |
+| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17%; pie_top VDD 1.59%, VSS 1.44% at full load; both levels summed at 1.25 x: 2.20% on the worse rail | sign-off runs and check-ir in release_1_3 (cf63dc2) |
+| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run in release_1_3 (cf63dc2) |
+| guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | pie_pipe-eco sign-off run in release_1_3 (cf63dc2) |
+| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s | bench full_load run in release_1_3 (cf63dc2) |
+| cells | about 217,000 with 18 SRAMs | 8 x 25,361 routed pie_pipe + 50,094 routed pie_top = 252,982 (the plan gives them by origin) | release_1_3 (cf63dc2) |
+| coverage | sign-off coverage check | passes at both levels on the patched RTL | release_1_3 (cf63dc2) |
+| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20 on the patched RTL; pie_top 25/30 (83.3%, listed in pending) and 20/20; own proofs show that survivors #0 (with every register zero at power-up), #3 and #19 change no output of the top, #9 only on a condition, #8 undecided | release_1_3 (cf63dc2); proofs in top_mutants_3 |
+| scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,614 flops with the partitions, the top's own in the order of the clock tree | check-scan-pipe, check-scan-top in release_1_3 (cf63dc2) |
+| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_3 (cf63dc2); a stuck data bit and a stuck address bit each fail it in `make checks-bad` |
+| four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the patched RTL and on the final netlists | check-xcheck, check-xcheck-netlist in release_1_3 (cf63dc2) |
+| APB response after a short core reset | response stable while the APB side can load it (the plan, APB and the core-domain handshake) | no change of the response registers within a `pclk` period before any load, with core resets of 4 to 16 cycles swept across 84 core-register reads | check-response in release_1_3 (cf63dc2); fails with release 1.2's core registers in `make checks-bad` |
 
 The top alone has 50.8% of its flip-flops behind a clock gate, since the output slices' data
 registers and the error counters have none. Figures on paths, power or IR drop that touch
@@ -80,6 +82,72 @@ the SRAMs rest on the fakeram views, which have typical timing only, and are est
 The IR drop is measured at full-load power with the bumps fed as 16 um pads. Maps of the
 drop of each rail at each level, at 1.25 times full-load power, are in `doc/images`
 (`ir_pie_top_VSS.png` and the like).
+
+## Release 1.3
+
+Release 1.3 is commit cf63dc2. Its run (run record release_1_3) took 2 hours 14 minutes on
+this machine: 21 minutes for synthesis, the layouts of release 1.0, the ECOs, the new top, the
+views and the hand-off, 24 for the partition's sign-off run, and 60 for the top's, with the
+project's layout checks beside it until 88 minutes after its start.
+
+Closed in this release:
+
+- A context read is granted again only once the first beat of the last packet that read has
+  left the checker, so packets that read no context between two that do no longer let the
+  second reload the read register under the first (plan, section Hazards). The fix is the
+  patch `eco/context_read.patch`, built as a second functional ECO on the routed partition
+  of release 1.0 in the same run as the ingress gate's: 7 cells added, 6 removed, 0 moved or
+  resized, 30 nets routed again, within the bounds of the plan (section Context busy flag
+  in release 1.3). The partition's timing is that of release 1.1.
+- After a core reset the core registers take no request for 31 cycles, so a response that
+  the APB side saw acknowledged before the reset is loaded before any new answer, and a
+  request counts as stale while it has been up since the reset (`eco/core_settle.patch`,
+  plan, section APB and the core-domain handshake). The top, which the fix gives 5 more
+  registers, is laid out anew with the settings of release 1.2 around the ECO'd partition,
+  with the ports, pins, pin order and outline of release 1.0 (frozen check).
+- Two bench patches add the tests: the reported context sequences and four variants on all
+  eight pipes with slow outputs (`splits` run), and core resets of 4 to 16 cycles swept
+  across 84 core-register reads (`core_reset` run) with a checker of the APB response
+  registers (`tb/pie_response_check.sv`) that only the project's own simulations load,
+  since the sign-off command's bench may not reach inside the design (`make check-response`,
+  in `make checks`). On release 1.2's RTL the first run fails with 60 errors and the second,
+  with the checker, with 35. Both pass on the patched RTL.
+- The interface, plan and integration notes state the partition's input handover, the wait
+  cycles of core-register accesses, the release of an APB reset, what sets a STATUS busy
+  bit, that CTRL writes and KEY_WRITE are refused during BIST, the values of a KEY_WRITE cut
+  short by an APB reset, and the BIST procedure's first step.
+
+Open:
+
+- `pie_top` is not signed off: the mutation score at the top is 25 of 30 against 26, with
+  the same five survivors as in releases 1.0 to 1.2, and three attempts have missed it (run
+  record top_mutants_3). No stimulus of the bench reaches a survivor. The project's own
+  proofs (`make check-mutant-proofs`, about an hour at 5 proofs side by side, not in `make
+  checks`, last run on release 1.2's RTL, which the patches leave unchanged where the
+  survivors sit) show that #0 (with every register zero at power-up), #3 and #19 change no
+  output of the top, and six mutants that the bench catches fail the same proofs. #9 is
+  proved only on a condition on the context store's contents that no proof here shows, and
+  #8 stays undecided. The command's own proof, which would set such mutants aside, stopped
+  at a CPU limit of 20 s with an empty log at every patience tried (4, 12 and 30), but with
+  two survivors unproved the row in `signoff/pending` does not claim a fault of the command.
+- The top's margins are smaller than release 1.2's: setup +9.4 ps against +44.2 ps, and
+  50,094 placed cells against 48,119 and the target of 45,000 (goal open in
+  `signoff/pending`), 5,861 of them hold cells against 3,929. Release 1.2's top, built again
+  on this machine from commit af4466a, gave its own figures exactly, so the change is the
+  layout's: the tree builder clustered the same registers into 1,226 leaves instead of
+  1,070, three levels deeper and 40 ps later, and the port budgets, counted from the mean
+  clock arrival with 5% derates on both clock paths, then asked more hold of every port
+  path. No attempt to recover it was made in this release.
+- Two slacks stay lower than in release 1.1, both with margin: hold across the partition
+  boundary in flat timing (+11 ps against +14 ps) and setup in shift mode (+0.143 ns against
+  +0.212 ns), on the test bypass of `presetn` to the APB outputs. Both stand in
+  `signoff/pending`.
+- The new tests have listed weaknesses (run record release_1_3): the sign-off bench cannot
+  see the response fault, which only the checker catches; the second reported context
+  sequence catches the old fault on 4 of 8 pipes; the context cases depend on timing.
+- The BIST term of the ingress enable of release 1.1 clears a pipe's chain flag before
+  BIST; its loss shows at no port, so no test catches it (run record ingress_gate_eco).
+- Figures that rest on the typical-only SRAM views are estimates.
 
 ## Release 1.2
 
@@ -109,7 +177,7 @@ Closed in this release:
   `make signoff`, `make handoff` and the checks take the new top, and CI synthesizes it
   and runs its early check.
 
-Open:
+Open, and carried into release 1.3 above where they remain:
 
 - `pie_top` is not signed off: the mutation score at the top is 25 of 30 against 26, as in
   releases 1.0 and 1.1, since RTL and bench are unchanged, and three attempts have missed
@@ -167,8 +235,9 @@ Closed in this release:
 
 The open items of release 1.1, the top's mutation score among them, are carried into
 release 1.2 above. The ECO's power gain is in an enabled idle pipe whose root gate is held
-open (1.11 mW a pipe, `make gate-power`). Release 1.1's top is still built by `make eco-top`
-and judged by `signoff/pie_top_eco.toml`.
+open (1.11 mW a pipe). Release 1.1's top (`make eco-top`, judged by `signoff/pie_top_eco.toml`)
+and that power measurement (`make gate-power`, `scripts/gate_power.py`) run at commit
+af4466a; release 1.3 changes the top's RTL, so its tree no longer builds that top.
 
 ## Release 1.0
 
@@ -185,7 +254,7 @@ judges them again with the base configurations `signoff/pie_pipe.toml` and
 | `doc/` | the plan (specification, floorplan and clocking), the interface, integration notes, constraint derivation, design review |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the reference model and the self-checking top-level testbench, SRAM and cell models for simulation |
-| `eco/` | the ECO's patches of the RTL and of the testbench, applied by the build to a copy of the checkout |
+| `eco/` | the ECOs' patches of the RTL and the patches of the locked testbench, applied by the build in a fixed order to a copy of the checkout |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings by level and the floorplan, power grid, pin, scan, clock tree and view scripts |
 | `tools/` | everything that names a particular tool: synthesis script, make include, equivalence job, versions |
@@ -204,45 +273,45 @@ Yosys, Verilator and KLayout.
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench,
-coverage and mutant checks at both levels, applies the ECO's patches to a copy of the
-checkout and runs the lock, design and bench checks of the ECO's configurations
-(`pie_pipe-eco`, `pie_top-eco`), takes the partition through global placement with checks
-for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected
-supplies, proves that netlist equal to the RTL, synthesizes both tops (release 1.0's and
-release 1.2's), runs the early sign-off on the partition and on both tops, and holds the
-placed partition to the floorplan and scan targets. A trial on a clean checkout of 308db44
-passed 15 of 15 steps in 31 minutes at three threads a level (`CI_THREADS=3`), beside the
-release 1.2 run at 8 threads. The two levels' function checks, side by side, take most of
-that time.
+coverage and mutant checks at both levels on the frozen RTL and bench, applies the ECOs'
+patches to a copy of the checkout and runs the lock, design and bench checks of the
+release's configurations (`pie_pipe-eco`, `pie_top-r12`), takes the partition through
+global placement with checks for unconstrained endpoints, constraints that match nothing,
+illegal macros and unconnected supplies, proves that netlist equal to the RTL, synthesizes
+both tops (release 1.0's and the patched one), runs the early sign-off on the partition and
+on both tops, and holds the placed partition to the floorplan and scan targets. A trial on
+a clean checkout of cf63dc2 passed 15 of 15 steps in 29 minutes at three threads a level
+(`CI_THREADS=3`), beside the release 1.3 run at 8 threads. The two levels' function checks,
+side by side, take most of that time.
 
-`make signoff` builds the partition of release 1.1 from the checkout (the layout of release
-1.0 and the ECO on it, `make eco`), the top of release 1.2 around it (`make top-r12`) and
-the top of release 1.0 (the start of the new top's frozen check), writes the hand-off views
-(`make handoff`: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC of each level),
-runs the sign-off command on `pie_pipe-eco` and `pie_top-r12`, recording its figures in
+`make signoff` builds the layouts of release 1.0 from the checkout, the partition's ECOs on
+them (`make eco`), the top laid out anew around the ECO'd partition (`make top-r12`), with
+the top of release 1.0 as the start of its frozen check, writes the hand-off views (`make
+handoff`: GDS, LEF, Liberty of three corners, netlist, SPEF and SDC of each level), runs the
+sign-off command on `pie_pipe-eco` and `pie_top-r12`, recording its figures in
 `runs/signoff.csv`, and runs the project's own checks (`make checks`) on the final views:
 scan flush, four-state reset check, BIST, unit gates and flat timing on the final netlists,
 SLVT share and gated flops, channels, SRAM enables, workload power by level with the SRAMs
-apart, the IR budget and the IR maps. The checks that read only layouts run beside the
-top's sign-off run. It fails at the end if any of these failed. `make checks-bad` shows
-each of those checks failing on a bad input, the unit gate check on the release 1.0
-netlists. `make checks CHECK_RELEASE=eco` runs the checks on release 1.1's levels and
-`CHECK_RELEASE=base` on release 1.0's; `make signoff-base` judges the release 1.0 layouts
-with the base configurations. Other targets: `make synth-pipe`, `make synth-top`, `make
-synth-top-r12`, `make place-pipe`, `make route-pipe`, `make gds-pipe`, `make views`, `make
-place-top`, `make gds-top`, `make top-views`, `make place-top-r12`, `make grt-top-r12`, `make
-gds-top-r12`, `make top-r12-views`, `make eco-src`, `make eco-synth`, `make eco-patch`,
-`make eco-pipe`, `make eco-views`, `make eco-top`, `make sim`, `make eq-pipe`, `make
-check-mutant-proofs`, `make gate-power` (the power of idle pipes with open root gates in
-release 1.0 and in the ECO), `make pictures`, `make picture-top-r12`. `build/` may be a link
-to a folder elsewhere. Layouts are built at 8 threads (`NUM_CORES=8`, the default), and a
-run repeats exactly at the same count.
+apart, the APB response check on the patched bench, the IR budget and the IR maps. The
+checks that read only layouts run beside the top's sign-off run. It fails at the end if any
+of these failed. `make checks-bad` shows each of those checks failing on a bad input, the
+unit gate check on the release 1.0 netlists and the response check with release 1.0's core
+registers. `make checks CHECK_RELEASE=base` runs the checks on release 1.0's levels, and
+`make signoff-base` judges them with the base configurations. Other targets: `make
+synth-pipe`, `make synth-top`, `make synth-top-r12`, `make place-pipe`, `make route-pipe`,
+`make gds-pipe`, `make views`, `make place-top`, `make gds-top`, `make top-views`, `make
+place-top-r12`, `make grt-top-r12`, `make gds-top-r12`, `make top-r12-views`, `make eco-src`,
+`make eco-synth`, `make eco-patch`, `make eco-pipe`, `make eco-views`, `make sim`, `make
+eco-sim` (the patched bench with the response checker), `make eq-pipe`, `make
+check-mutant-proofs`, `make pictures`, `make picture-top-r12`. `build/` may be a link to a
+folder elsewhere. Layouts are built at 8 threads (`NUM_CORES=8`, the default), and a run
+repeats exactly at the same count.
 
 ## Hand-off views
 
-`make handoff` writes the views of release 1.2, the ECO'd partition and the new top that
-holds it, into `build/handoff/pie_top/` and `build/handoff/pie_pipe/`
-(`HANDOFF_RELEASE=eco` gives those of release 1.1, `base` those of release 1.0). The routed
+`make handoff` writes the views of release 1.3, the ECO'd partition and the top laid out
+around it, into `build/handoff/pie_top/` and `build/handoff/pie_pipe/`
+(`HANDOFF_RELEASE=base` gives those of release 1.0). The routed
 databases stay in `build/r12/pie_top/place/6_final.odb` and
 `build/eco/pie_pipe/place/6_final.odb`, with `6_final.def` beside each.
 
