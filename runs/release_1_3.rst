@@ -225,3 +225,10 @@ Weaknesses of the new tests
   swapped context only where the two contexts differ.
 - The 16-cycle reset collides with the old RTL at one start offset only, with 0.87 ns of
   margin, so a change of clock phase could move it out of the sweep.
+
+After the run, ``make -j 2 checks-bad`` on the same build (02:28 to 03:09) ended with exit
+status 0: each check failed on its bad input, among them the response check with release
+1.0's core registers (35 failures, ``BENCH FAIL: apb response changed at 23019.500 ns and
+loaded at 23028.370 ns``), a stuck data bit and stuck address bits of an SRAM failing BIST
+on the new top's netlist, and flat timing on a slowed copy (``boundary_setup_ns -0.138 is
+negative``).

@@ -74,7 +74,7 @@ Release 1.2's figures, where they differ, are in run record release_1_2.
 | scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,614 flops with the partitions, the top's own in the order of the clock tree | check-scan-pipe, check-scan-top in release_1_3 (cf63dc2) |
 | BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_3 (cf63dc2); a stuck data bit and a stuck address bit each fail it in `make checks-bad` |
 | four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the patched RTL and on the final netlists | check-xcheck, check-xcheck-netlist in release_1_3 (cf63dc2) |
-| APB response after a short core reset | response stable while the APB side can load it (the plan, APB and the core-domain handshake) | no change of the response registers within a `pclk` period before any load, with core resets of 4 to 16 cycles swept across 84 core-register reads | check-response in release_1_3 (cf63dc2); fails with release 1.2's core registers in `make checks-bad` |
+| APB response after a short core reset | response stable while the APB side can load it (the plan, APB and the core-domain handshake) | no change of the response registers within a `pclk` period before any load, with core resets of 4 to 16 cycles swept across 84 core-register reads | check-response in release_1_3 (cf63dc2); fails with release 1.0's core registers (35 failures) in `make checks-bad`, run on the release build after the release run |
 
 The top alone has 50.8% of its flip-flops behind a clock gate, since the output slices' data
 registers and the error counters have none. Figures on paths, power or IR drop that touch
