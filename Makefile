@@ -4,7 +4,8 @@ R12 := $(BUILD)/r12
 ECO_SRC := $(ECO)/src
 # the RTL patches of the ECOs, then the testbench's, each applying on those before it
 ECO_PATCHES := $(addprefix eco/,ingress_gate.patch context_read.patch core_settle.patch \
-    key_load.patch bench_ingress_gate.patch bench_context_read.patch bench_core_response.patch)
+    key_load.patch bench_ingress_gate.patch bench_context_read.patch bench_core_response.patch \
+    bench_key_reset.patch)
 RTL := $(wildcard rtl/*.sv)
 PIPE_RTL := $(addprefix rtl/,pie_pipe.sv pie_ingress.sv pie_tracker.sv pie_realign_strip.sv \
     pie_realign_insert.sv pie_realign_rotate.sv pie_guard.sv pie_guard_crc.sv pie_pi_check.sv \
