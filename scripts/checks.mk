@@ -52,7 +52,7 @@ endef
     check-xcheck-bad check-bist-pipe check-bist-top check-bist-bad check-cells check-cells-bad check-channels \
     check-channels-bad check-sram check-sram-bad check-power check-power-bad check-ir check-ir-bad check-ir-map \
     check-ir-map-bad flat-timing flat-timing-bad check-gates check-gates-rtl check-gates-bad check-response \
-    check-response-bad
+    check-response-bad check-key-load-bad
 
 # the checks of layouts and netlists, and those that read the sign-off runs' reports
 CHECKS_LAYOUT := check-scan-pipe check-scan-top check-xcheck check-xcheck-netlist check-bist-pipe check-bist-top \
@@ -60,7 +60,7 @@ CHECKS_LAYOUT := check-scan-pipe check-scan-top check-xcheck check-xcheck-netlis
 CHECKS_REPORTS := check-ir check-ir-map
 checks: $(CHECKS_LAYOUT) $(CHECKS_REPORTS)
 checks-bad: check-scan-bad check-xcheck-bad check-bist-bad check-gates-bad check-cells-bad check-channels-bad check-sram-bad \
-    check-power-bad check-ir-bad check-ir-map-bad flat-timing-bad check-response-bad
+    check-power-bad check-ir-bad check-ir-map-bad flat-timing-bad check-response-bad check-key-load-bad
 
 # scan shift through every chain
 check-scan-pipe: $(CHECK_MODELS)
@@ -202,6 +202,20 @@ check-response-bad: $(ECO_SRC)/applied
 	    || { tail -n 20 $(RESPONSE_BAD)/build.log; exit 1; }
 	$(call bad_case,response,$(RESPONSE_BAD)/bench +test=core_reset +period_ns=$(BENCH_PERIOD_NS) > $(RESPONSE_BAD)/run.log 2>&1; \
 	    cat $(RESPONSE_BAD)/run.log; ! grep -q 'BENCH FAIL' $(RESPONSE_BAD)/run.log,BENCH FAIL: apb response changed at)
+
+# The core registers of release 1.3, which read KEY_DATA when the key write executes, up to 31 cycles
+# after the request rose. The apb_reset run's key writes cut by an APB reset must find a cleared entry.
+KEY_LOAD_BAD := $(CHECK_DIR)/bad/key_load
+check-key-load-bad: $(ECO_SRC)/applied
+	rm -rf $(KEY_LOAD_BAD) && mkdir -p $(KEY_LOAD_BAD)
+	patch -R -s -o - $(ECO_SRC)/rtl/pie_core_regs.sv < eco/key_load.patch > $(KEY_LOAD_BAD)/pie_core_regs.sv
+	verilator --binary --timing -Wno-fatal -j $(CHECK_THREADS) --timescale $(BENCH_TIMESCALE) --Mdir $(KEY_LOAD_BAD)/obj \
+	    --top-module $(BENCH_TOP) -o $(abspath $(KEY_LOAD_BAD))/bench \
+	    $(subst $(ECO_SRC)/rtl/pie_core_regs.sv,$(KEY_LOAD_BAD)/pie_core_regs.sv,$(ECO_BENCH_FILES)) > $(KEY_LOAD_BAD)/build.log 2>&1 \
+	    || { tail -n 20 $(KEY_LOAD_BAD)/build.log; exit 1; }
+	$(call bad_case,key_load,$(KEY_LOAD_BAD)/bench +test=apb_reset +period_ns=$(BENCH_PERIOD_NS) > $(KEY_LOAD_BAD)/run.log 2>&1; \
+	    cat $(KEY_LOAD_BAD)/run.log; grep -v '^- ' $(KEY_LOAD_BAD)/run.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	    && ! grep -q 'BENCH FAIL' $(KEY_LOAD_BAD)/run.log,key 5 written with an apb reset across it)
 
 # power of the workloads by level, from the activity of each layout's own netlist, SRAMs apart
 check-power: $(CHECK_MODELS)
