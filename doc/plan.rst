@@ -408,9 +408,11 @@ are reached through a four-phase handshake:
 #. The APB side drops the request, and the core side drops the acknowledge. The APB side
    raises no new request until it has seen the acknowledge low.
 
-A key write reads KEY_DATA0 to KEY_DATA3 while the request is up. They cannot change then,
-because the APB bus is held by the open access. The write takes one cycle of both SRAM
-copies, and a key is wholly old or wholly new, and the same in both copies.
+The core side loads KEY_DATA0 to KEY_DATA3 in the first cycle that its synchronizer shows
+the request, and a key write stores that copy. The registers cannot change then, because the
+APB bus is held by the open access and an APB reset clears them at the earliest one ``pclk``
+period after the request rose. The write takes one cycle of both SRAM copies, and a key is
+wholly old or wholly new, and the same in both copies.
 
 The core side decides each outcome as follows.
 
@@ -446,12 +448,14 @@ at the first sample, and the access ends with an error although the key was writ
 entry holds the whole old or the whole new value in both copies, and software must write it
 again.
 
-An APB reset drops the request one or two ``pclk`` cycles after ``presetn`` falls. Outside
-the wait after a core reset, the core side reads KEY_DATA0 to KEY_DATA3 within four core
-cycles of a rising request. An access whose request was up therefore takes
-effect, although its answer is lost, and a KEY_WRITE cut short writes the KEY_DATA values
-from before the reset. The APB side leaves reset idle and waits for the acknowledge to fall
-before it raises a new request.
+An APB reset drops the request and clears KEY_DATA0 to KEY_DATA3 one or two ``pclk`` cycles
+after ``presetn`` falls. The core side has loaded KEY_DATA0 to KEY_DATA3 within four core cycles
+of the rising request, also when the request waits out the 31 cycles after a core reset. A
+request that the core side takes, which it may still do for two core cycles after the drop,
+therefore takes effect, although its answer is lost, and a KEY_WRITE cut short writes the
+KEY_DATA values from before the reset. A request that the core side has not taken by then
+has no effect. The APB side leaves reset idle and waits for the acknowledge to fall before it
+raises a new request.
 
 Throughput
 ----------
@@ -646,9 +650,10 @@ cells moved         0      new cells take free sites (filler or decap cells)
 nets routed again   55     5 pins for each of 7 added cells, 10 pins on each ECO's removed cells
 =================== ====== ==================================================================
 
-The top's change in release 1.3, the wait of the core registers after a core reset (section
-APB and the core-domain handshake), adds registers, so the top is laid out anew, with the
-settings of release 1.2, around the partition.
+The top's changes in releases 1.3 and 1.4, the wait of the core registers after a core reset
+and their load of KEY_DATA0 to KEY_DATA3 on the first synchronized request (section APB and
+the core-domain handshake), add registers, so the top is laid out anew, with the settings of
+release 1.2, around the partition.
 
 Test
 ----
