@@ -217,8 +217,8 @@ SDC         constraints of each level for the functional and shift modes, the
             flow's variant and, for the partition, the view variant
 =========== =====================================================================
 
-The views are those of release 1.3: the partition of release 1.0 after its two ECOs (the
-ingress gate and the context busy flag), and the top of release 1.3, laid out anew around
+The views are those of release 1.4: the partition of release 1.0 after its two ECOs (the
+ingress gate and the context busy flag), and the top of release 1.4, laid out anew around
 it with the ports, pins, pin order and outline of release 1.0. The standard cells and SRAM
 models are referenced from the ASAP7 kit and are not part of the hand-off. The routed
 databases stay in the build folder (``build/eco/pie_pipe/place/6_final.odb`` and
@@ -228,8 +228,8 @@ release 1.0 under ``build/pie_pipe`` and ``build/pie_top``.
 The partition's views have the timing of release 1.1's. Against release 1.0, the ingress
 gate ECO adds 45 ps to the setup that each partition asks on ``in_tvalid`` (251 ps at the
 slow corner) and 38 ps to its ``in_tready`` clock to output, so a chip that timed release
-1.0's views must time these again. The top of release 1.3 has the pins of releases 1.0 to
-1.2, but its own timing views, which a chip must read again.
+1.0's views must time these again. The top of release 1.4 has the pins of releases 1.0 to
+1.3, but its own timing views, which a chip must read again.
 
 Known limits
 ------------

@@ -952,7 +952,7 @@ Cells
 
 The plan estimated 25,000 placed cells per partition and 17,000 at the top, about 217,000
 for the chip, with locked ceilings at twice these. The measured counts of the final layouts
-of release 1.3 (counted by ``scripts/cell_count.py`` from each stage's DEF, with fill cells
+of release 1.4 (counted by ``scripts/cell_count.py`` from each stage's DEF, with fill cells
 and macros left out) are below, with the top of release 1.2 beside them. The sign-off
 command's cell count is the synthesized logic, and its placed count leaves out the physical
 cells.
@@ -963,34 +963,35 @@ cells                             pie_pipe            pie_top             pie_to
 --------------------------------- ------------------- ------------------- ---------
 origin                            placed    routed    placed    routed    routed
 ================================= ========= ========= ========= ========= =========
-synthesized logic                 19,977    19,950    27,745    27,720    27,380
-hold cells                        0         2,842     128       5,861     3,929
-clock tree                        0         979       0         1,405     1,237
-port buffers                      473       473       2,888     2,614     2,844
-repair buffers and rebuilt logic  1,104     1,117     13,464    12,494    12,729
-placed cells                      21,554    25,361    44,225    50,094    48,119
+synthesized logic                 19,977    19,950    27,390    27,312    27,380
+hold cells                        0         2,842     153       5,620     3,929
+clock tree                        0         979       0         1,356     1,237
+port buffers                      473       473       3,069     2,743     2,844
+repair buffers and rebuilt logic  1,104     1,117     13,990    12,730    12,729
+placed cells                      21,554    25,361    44,602    49,761    48,119
 taps and end caps                 1,540     1,540     15,937    15,937    15,937
 ================================= ========= ========= ========= ========= =========
 
-Synthesis gives 20,261 cells for the partition and 27,908 for the top. The chip holds
-8 x 25,361 + 50,094 = 252,982 placed cells and 18 SRAMs, 17% over the estimate, for three
+Synthesis gives 20,261 cells for the partition and 27,786 for the top. The chip holds
+8 x 25,361 + 49,761 = 252,649 placed cells and 18 SRAMs, 16% over the estimate, for three
 reasons:
 
 - The partition holds 5,914 flip-flops against the 4,650 of the first count, 2,882 of them
   in the ingress with its 16-beat lookahead, at a skid depth of 2, the bottom of its range.
-- The top's own logic is 27,908 cells against 17,000. Its 9,306 flip-flops (6,240 in the
+- The top's own logic is 27,786 cells against 17,000. Its 9,307 flip-flops (6,240 in the
   sixteen two-entry slices, 1,056 in the error counters, 1,300 in the descriptor fan-out)
   are mapped to flip-flops with an inverted output.
 - The top's stream wires cross the channels and the spine, 55 to 110 um each, and the
-  descriptor fan-out runs 410 um along the spine. They take most of the 12,494 repair
-  buffers and 2,614 port buffers. The input ports' hold budget, with the registers' clock
+  descriptor fan-out runs 410 um along the spine. They take most of the 12,730 repair
+  buffers and 2,743 port buffers. The input ports' hold budget, with the registers' clock
   half a nanosecond into the tree and 5% derates on both clock paths, takes most of the
-  5,861 hold cells.
+  5,620 hold cells.
 
 The top of release 1.2 recovered 9,013 cells against release 1.1 (run records
-``top_area_1`` and ``top_area_2``). Release 1.3's top, laid out with the same settings,
-holds 1,975 more, nearly all hold cells, since its clock tree came out 40 ps later (run
-record ``release_1_3``). The target of 45,000 placed cells is not met.
+``top_area_1`` and ``top_area_2``). The tops of releases 1.3 and 1.4, laid out with the same
+settings, hold 1,975 and 1,642 more, with 1,932 and 1,691 more hold cells, since their clock
+trees came out deeper (run records ``release_1_3`` and ``release_1_4``). The target of 45,000
+placed cells is not met.
 
 Neither level is padded or cut to meet the estimate. The synthesized logic of each level
 stays under its ceiling.

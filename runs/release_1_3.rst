@@ -140,8 +140,10 @@ The partition's sign-off run::
   PASS  goals        6 of 6 items passed, 0 s
   SIGNOFF PASS pie_pipe-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Setup +0.0575 ns, hold +0.0124 ns, 21.15 mW, mutants 29 of 30 and 20 of 20, as in release
-1.1.
+Setup +0.0575 ns, hold +0.0124 ns and 21.15 mW, as in release 1.1. Mutants 28 of 30 and 20
+of 20 (release 1.1: 29 of 30), with two survivors: a bit of the in-flight context number
+in the ingress unit's hazard check inverted (#1) and the reset term of the checker's unit
+clock gate inverted (#6).
 
 The top's sign-off run::
 

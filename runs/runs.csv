@@ -70,3 +70,6 @@ top_r12_again,2026-12-23,af4466a,pie_top,6_final,0.056,0.000,0.009,,0,,,48119,re
 top_r13_1,2026-12-22,7109db4,pie_top,6_final,0.016,0.000,0.009,,0,6994.3,,50094,top with the core registers' wait laid out with release 1.2's settings around the ECO'd partition: tree 1226 leaf buffers depth 7-17 and 40 ps later; hold cells 5861; signoff --only slack setup +0.0094 hold +0.0074 ns
 release_1_3_pipe,2026-12-23,cf63dc2,pie_pipe,signoff,0.057,0.000,0.012,,0,4209.7,59.2,25361,release 1.3 run on a clean checkout: release 1.0's layout with the ingress gate and context busy ECOs; pie_pipe-eco sign-off (24 min at -j 8): SIGNOFF PASS with 29 checks; frozen 7 added 6 removed 0 moved 30 nets rerouted
 release_1_3_top,2026-12-23,cf63dc2,pie_top,signoff,0.009,0.000,0.0074,,0,6994.3,,50094,release 1.3 run: top laid out anew with the core registers' wait; pie_top-r12 sign-off (60 min at -j 8 beside the layout checks): SIGNOFF OPEN with 28 passed; open: mutants 25 of 30 and goal placed_cells 50094 against 45000; flat timing boundary hold +0.011 ns shift setup +0.143 ns
+top_r14_1,2026-12-23,3d648e7,pie_top,6_final,0.016,0.000,0.008,,0,7045.2,,49761,top with the core registers loading KEY_DATA on the first synchronized request laid out with release 1.2's settings around the ECO'd partition (7 min to the routed top at 8 threads): hold cells 5620; signoff --only equiv slack clocks crossings frozen structure electrical pass: setup +0.0097 hold +0.0073 ns shift setup +0.146 ns
+release_1_4_pipe,2026-12-23,674114f,pie_pipe,signoff,0.057,0.000,0.012,,0,4209.7,59.2,25361,release 1.4 run on a clean checkout: release 1.3's partition rebuilt with the same figures; pie_pipe-eco sign-off (40 min at -j 8; apb_reset now 91 us in its gate-level runs): SIGNOFF PASS with 29 checks; mutants 28 of 30 (survivors #1 and #6) and 20 of 20
+release_1_4_top,2026-12-23,674114f,pie_top,signoff,0.0097,0.000,0.0073,,0,7045.2,,49761,release 1.4 run: top laid out anew with the core registers loading KEY_DATA on the first synchronized request; pie_top-r12 sign-off (74 min at -j 8 beside the layout checks and a CI trial): SIGNOFF OPEN with 28 passed; open: mutants 25 of 30 and goal placed_cells 49761 against 45000; flat timing boundary hold +0.021 ns shift setup +0.146 ns

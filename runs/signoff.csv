@@ -69,16 +69,16 @@ pie_top-r12,bench_descriptor_cycles,7
 pie_top-r12,bench_min_direction_gbps,494.66
 pie_top-r12,bench_steady_end_ns,5164
 pie_top-r12,bench_steady_start_ns,1164
-pie_top-r12,cell_area_um2,6994.33
+pie_top-r12,cell_area_um2,7045.2
 pie_top-r12,core_area_um2,126061
 pie_top-r12,die_area_um2,126095
 pie_top-r12,excepted_endpoints,9876
 pie_top-r12,exceptions,12
-pie_top-r12,hold_slack_ns,0.007402
+pie_top-r12,hold_slack_ns,0.007257
 pie_top-r12,max_delays_ns,6
 pie_top-r12,period_ns,1
-pie_top-r12,power_mw,218.579
-pie_top-r12,setup_slack_ns,0.009436
-pie_top-r12,synth_cells,27898
-pie_top-r12,timed_endpoints,46582
-pie_top-r12,wire_length_um,788664
+pie_top-r12,power_mw,218.8
+pie_top-r12,setup_slack_ns,0.009712
+pie_top-r12,synth_cells,27776
+pie_top-r12,timed_endpoints,46588
+pie_top-r12,wire_length_um,785419

@@ -9,30 +9,29 @@ four receive and four transmit) sit in a top level (`pie_top`) that holds the ke
 the descriptor fan-out, the port register slices, the error counters, BIST control and a
 32-bit APB4 port. It is built in ASAP7 from hand-written SystemVerilog.
 
-![pie_top of release 1.3, routed](doc/images/pie_top_routed.png)
+![pie_top of release 1.4, routed](doc/images/pie_top_routed.png)
 
-The picture is the routed top of release 1.3 without its wires: the receive partitions in
+The picture is the routed top of release 1.4 without its wires: the receive partitions in
 the west column, the transmit partitions mirrored in the east column, the two key-table
 SRAMs back to back in the spine, and the top's own cells in the spine, the strips and the
 margins, with the stream pins at the mouths of the channels.
 
-**Release 1.3: commit cf63dc2, not signed off.** Release 1.3 mends two faults of the RTL:
-a context read that was reloaded before the packet that made it had used it, and an APB
-response that a short core reset could rewrite while the APB side loaded it (run record
-release_1_3). The partition takes its fix as a second functional ECO on the routed partition
-of release 1.0, beside the ingress gate's, and the top, whose fix adds registers, is laid
-out anew with the settings of release 1.2. It was built and judged from a clean checkout by
-`make signoff`. `pie_pipe-eco` gives SIGNOFF PASS with 29 checks, and `pie_top-r12` gives
-SIGNOFF OPEN with 28 checks passed, slack, IR drop, clocks, DRC, LVS, equivalence and the
-frozen ports, pins, pin order and outline of release 1.0 among them. Its open checks are the
-mutation score of the testbench at the top (25 of 30 against 26, the same five survivors as
-before) and release 1.2's target of 45,000 placed cells (50,094). Every project check
-passes. The top's setup margin fell from +44.2 to +9.4 ps and its hold cells rose from 3,929
-to 5,861, since its clock tree came out 40 ps later than release 1.2's.
+**Release 1.4: commit 674114f, not signed off.** Release 1.4 mends a fault of the top's RTL:
+a KEY_WRITE that an APB reset cut short while the core registers waited after a core reset
+could write the cleared KEY_DATA into the key entry (run record release_1_4). The core
+registers now load KEY_DATA in the first cycle that their synchronized request shows. The
+top is laid out anew with the settings of release 1.2 around release 1.3's partition. It was
+built and judged from a clean checkout by `make signoff`. `pie_pipe-eco` gives SIGNOFF PASS
+with 29 checks, and `pie_top-r12` gives SIGNOFF OPEN with 28 checks passed, slack, IR drop,
+clocks, DRC, LVS, equivalence and the frozen ports, pins, pin order and outline of release
+1.0 among them. Its open checks are the mutation score of the testbench at the top (25 of 30
+against 26, the same five survivors as before) and release 1.2's target of 45,000 placed
+cells (49,761). Every project check passes. The top's setup margin is +9.7 ps (release 1.2:
++44.2 ps), since its clock tree stays later than release 1.2's.
 
 ## RTL freeze
 
-The RTL is frozen at commit 541c92b. Releases 1.1 and 1.3 change it by patches in `eco/`,
+The RTL is frozen at commit 541c92b. Releases 1.1, 1.3 and 1.4 change it by patches in `eco/`,
 which the build applies to a copy. The partition outline is 69.12 x 138.24 um (1,280
 sites by 512 rows) and the die 209.088 x 603.072 um, fixed by the placed utilization of
 `pie_pipe`, 55.7% against the target of 56% (check-floorplan on pipe_route_5). The outline
@@ -41,40 +40,41 @@ later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure comes from the release run release_1_3 (commit cf63dc2, a clean checkout,
+Every figure comes from the release run release_1_4 (commit 674114f, a clean checkout,
 `make signoff`): the partition of release 1.0 with its two ECOs (`pie_pipe`, 25,361 cells),
-the top of release 1.3 around it (`pie_top`), their sign-off runs `pie_pipe-eco` and
+the top of release 1.4 around it (`pie_top`), their sign-off runs `pie_pipe-eco` and
 `pie_top-r12`, and the project's checks on their final netlists, DEFs and extracted wires.
-Release 1.2's figures, where they differ, are in run record release_1_2.
+Release 1.3's figures, where they differ, are in run record release_1_3.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.0575 ns, hold +0.0124 ns; pie_top setup +0.0094 ns, hold +0.0074 ns at the fast corner (release 1.2: +0.0442 and +0.0081 ns) | sign-off runs of release_1_3 (cf63dc2) |
-| flat timing across both levels | every mode and corner | func slow setup +0.009 ns, fast hold +0.007 ns; across the partition boundary +0.062 ns setup and +0.011 ns hold (release 1.1: +0.014 ns, in `signoff/pending`); shift mode setup +0.143 ns (release 1.1: +0.212 ns, in `signoff/pending`), hold +0.007 ns, with both layouts extracted as at sign-off | flat-timing in release_1_3 (cf63dc2) |
-| pie_pipe sign-off | SIGNOFF PASS | PASS, 29 checks (`pie_pipe-eco`, with the ECOs' frozen check and goals, and the lock) | release_1_3 (cf63dc2) |
-| pie_top sign-off | SIGNOFF PASS | OPEN, 28 checks pass (slack, IR, electrical, clocks, crossings, equivalence, DRC, LVS, gate-level simulation, coverage, frozen, levels, lock among them); mutants (25 of 30) and the goal of 45,000 placed cells (50,094) open, in `signoff/pending` | release_1_3 (cf63dc2) |
-| top cells | at most 45,000 routed cells (release 1.2) | 50,094 (48,119 in release 1.2): synthesized logic 27,720, hold cells 5,861, clock tree 1,405, port buffers 2,614, repair buffers and rebuilt logic 12,494, counted by origin in the plan (Cells) | release_1_3 (cf63dc2); top_area_1, top_area_2 |
-| top standard-cell power | below 31.6 mW at full load (release 1.2) | 29.95 mW at full load, 15.64 mW with two pipes, 11.41 mW idle (30.77, 15.53 and 11.26 mW in release 1.2) | check-power in release_1_3 (cf63dc2) |
-| full-load power | measured by sign-off | 218.6 mW at the typical corner for the chip, each partition with its own run (estimate: SRAMs at the figures of the specification) | release_1_3 (cf63dc2) |
-| partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed with taps | pipe_route_5; check-channels in release_1_3 (cf63dc2) |
-| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels in release_1_3 (cf63dc2) |
-| SLVT share of cells | at most 32% | pie_pipe 1.6%, pie_top 3.5% | check-cells in release_1_3 (cf63dc2) |
-| idle standard-cell power | at most 15% of full load | 9.63% (11.97 of 124.28 mW of standard cells, typical corner) | check-power with extracted wires in release_1_3 (cf63dc2) |
-| two-pipe standard-cell power | at most 35% of full load | 31.90% (39.65 of 124.28 mW) | check-power in release_1_3 (cf63dc2) |
-| flops behind a clock gate | at least 90% | 91.92% over the chip (pie_pipe 99.9%, pie_top alone 50.8%) | check-cells in release_1_3 (cf63dc2) |
-| unit clock gates of an idle pipe | each unit gate open only while its unit works (the plan, Clock gating) | 0 edges of all 64 unit gates in idle cycles with the root gates held open | check-gates in release_1_3 (cf63dc2) |
-| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram in release_1_3 (cf63dc2) |
-| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17%; pie_top VDD 1.59%, VSS 1.44% at full load; both levels summed at 1.25 x: 2.20% on the worse rail | sign-off runs and check-ir in release_1_3 (cf63dc2) |
-| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run in release_1_3 (cf63dc2) |
-| guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | pie_pipe-eco sign-off run in release_1_3 (cf63dc2) |
-| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s | bench full_load run in release_1_3 (cf63dc2) |
-| cells | about 217,000 with 18 SRAMs | 8 x 25,361 routed pie_pipe + 50,094 routed pie_top = 252,982 (the plan gives them by origin) | release_1_3 (cf63dc2) |
-| coverage | sign-off coverage check | passes at both levels on the patched RTL | release_1_3 (cf63dc2) |
-| mutants | 26 of 30 and 14 of 20 | pie_pipe 29/30 and 20/20 on the patched RTL; pie_top 25/30 (83.3%, listed in pending) and 20/20; own proofs show that survivors #0 (with every register zero at power-up), #3 and #19 change no output of the top, #9 only on a condition, #8 undecided | release_1_3 (cf63dc2); proofs in top_mutants_3 |
-| scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,614 flops with the partitions, the top's own in the order of the clock tree | check-scan-pipe, check-scan-top in release_1_3 (cf63dc2) |
-| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_3 (cf63dc2); a stuck data bit and a stuck address bit each fail it in `make checks-bad` |
-| four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the patched RTL and on the final netlists | check-xcheck, check-xcheck-netlist in release_1_3 (cf63dc2) |
-| APB response after a short core reset | response stable while the APB side can load it (the plan, APB and the core-domain handshake) | no change of the response registers within a `pclk` period before any load, with core resets of 4 to 16 cycles swept across 84 core-register reads | check-response in release_1_3 (cf63dc2); fails with release 1.0's core registers (35 failures) in `make checks-bad`, run on the release build after the release run |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | pie_pipe setup +0.0575 ns, hold +0.0124 ns; pie_top setup +0.0097 ns, hold +0.0073 ns at the fast corner (release 1.2: +0.0442 and +0.0081 ns) | sign-off runs of release_1_4 (674114f) |
+| flat timing across both levels | every mode and corner | func slow setup +0.010 ns, fast hold +0.007 ns; across the partition boundary +0.051 ns setup and +0.021 ns hold (release 1.1: +0.014 ns); shift mode setup +0.146 ns (release 1.1: +0.212 ns, in `signoff/pending`), hold +0.006 ns, with both layouts extracted as at sign-off | flat-timing in release_1_4 (674114f) |
+| pie_pipe sign-off | SIGNOFF PASS | PASS, 29 checks (`pie_pipe-eco`, with the ECOs' frozen check and goals, and the lock) | release_1_4 (674114f) |
+| pie_top sign-off | SIGNOFF PASS | OPEN, 28 checks pass (slack, IR, electrical, clocks, crossings, equivalence, DRC, LVS, gate-level simulation, coverage, frozen, levels, lock among them); mutants (25 of 30) and the goal of 45,000 placed cells (49,761) open, in `signoff/pending` | release_1_4 (674114f) |
+| top cells | at most 45,000 routed cells (release 1.2) | 49,761 (48,119 in release 1.2): synthesized logic 27,312, hold cells 5,620, clock tree 1,356, port buffers 2,743, repair buffers and rebuilt logic 12,730, counted by origin in the plan (Cells) | release_1_4 (674114f); top_area_1, top_area_2 |
+| top standard-cell power | below 31.6 mW at full load (release 1.2) | 30.16 mW at full load, 15.59 mW with two pipes, 11.40 mW idle (30.77, 15.53 and 11.26 mW in release 1.2) | check-power in release_1_4 (674114f) |
+| full-load power | measured by sign-off | 218.8 mW at the typical corner for the chip, each partition with its own run (estimate: SRAMs at the figures of the specification) | release_1_4 (674114f) |
+| partition utilization | 56% at RTL freeze | 55.7% placed, 59.2% routed with taps | pipe_route_5; check-channels in release_1_4 (674114f) |
+| channels between partitions | at most 10 um | 8.64 um, no cells | check-channels in release_1_4 (674114f) |
+| SLVT share of cells | at most 32% | pie_pipe 1.6%, pie_top 2.6% | check-cells in release_1_4 (674114f) |
+| idle standard-cell power | at most 15% of full load | 9.60% (11.96 of 124.50 mW of standard cells, typical corner) | check-power with extracted wires in release_1_4 (674114f) |
+| two-pipe standard-cell power | at most 35% of full load | 31.81% (39.60 of 124.50 mW) | check-power in release_1_4 (674114f) |
+| flops behind a clock gate | at least 90% | 91.91% over the chip (pie_pipe 99.9%, pie_top alone 50.8%) | check-cells in release_1_4 (674114f) |
+| unit clock gates of an idle pipe | each unit gate open only while its unit works (the plan, Clock gating) | 0 edges of all 64 unit gates in idle cycles with the root gates held open | check-gates in release_1_4 (674114f) |
+| SRAM enable cycles | equal to access cycles in all three workloads | equal for all 18 SRAMs in all three workloads, 0 mismatches | check-sram in release_1_4 (674114f) |
+| static IR drop | at most 3% per rail at 1.25 x full-load power, shared 0.5% and 1.9% | pie_pipe 0.17%; pie_top VDD 1.49%, VSS 1.50% at full load; both levels summed at 1.25 x: 2.08% on the worse rail | sign-off runs and check-ir in release_1_4 (674114f) |
+| descriptor latency | at most 8 cycles without contention | 7 cycles; 11 with four lookups and a key write | bench descriptor run in release_1_4 (674114f) |
+| guard accumulation | one cycle per beat | one-cycle CRC and checksum loops, timed at 1.0 GHz in sign-off | pie_pipe-eco sign-off run in release_1_4 (674114f) |
+| payload throughput | at least 490 Gb/s per direction | 494.66 Gb/s | bench full_load run in release_1_4 (674114f) |
+| cells | about 217,000 with 18 SRAMs | 8 x 25,361 routed pie_pipe + 49,761 routed pie_top = 252,649 (the plan gives them by origin) | release_1_4 (674114f) |
+| coverage | sign-off coverage check | passes at both levels on the patched RTL | release_1_4 (674114f) |
+| mutants | 26 of 30 and 14 of 20 | pie_pipe 28/30 and 20/20 on the patched RTL (survivors #1 and #6); pie_top 25/30 (83.3%, listed in pending) and 20/20; own proofs show that survivors #0 (with every register zero at power-up), #3 and #19 change no output of the top, #9 only on a condition, #8 undecided | release_1_4 (674114f); proofs in top_mutants_3 |
+| scan | every chain shifts a flush pattern in and out at 100 MHz | 0 wrong bits in every chain: pie_pipe 4 chains, 5,914 flops; pie_top 5 chains, 56,615 flops with the partitions, the top's own in the order of the clock tree | check-scan-pipe, check-scan-top in release_1_4 (674114f) |
+| BIST | march C- on all 18 SRAMs over APB, on the final netlists | pass at both levels, every word of all 18 SRAMs zero after each BIST | check-bist-pipe, check-bist-top in release_1_4 (674114f); a stuck data bit and a stuck address bit each fail it in `make checks-bad` |
+| four-state reset check | no control output unknown after each reset | every control output known after each reset alone, at power-up and in mid-traffic, and an access in the first cycle after each reset completes, on the patched RTL and on the final netlists | check-xcheck, check-xcheck-netlist in release_1_4 (674114f) |
+| APB response after a short core reset | response stable while the APB side can load it (the plan, APB and the core-domain handshake) | no change of the response registers within a `pclk` period before any load, with core resets of 4 to 16 cycles swept across 84 core-register reads | check-response in release_1_4 (674114f); fails with release 1.0's core registers (35 failures) in `make checks-bad`, run on the release build after the release run |
+| KEY_WRITE cut short by an APB reset | the entry wholly old or wholly new, the same in both copies (the interface, Requests that meet) | wholly old or new on `u_rx0` and `u_tx0` in all 273 trials: a 4-cycle core reset, a key write from its last cycles to 40 cycles after it, and an APB reset swept in 0.5 ns steps over 45 ns at three `pclk` phases | bench `apb_reset` run in both sign-off runs of release_1_4 (674114f), on the RTL and the netlists; fails with release 1.3's core registers (60 of 273 trials cleared) in `make checks-bad`, run on the release build after the release run |
 
 The top alone has 50.8% of its flip-flops behind a clock gate, since the output slices' data
 registers and the error counters have none. Figures on paths, power or IR drop that touch
@@ -82,6 +82,70 @@ the SRAMs rest on the fakeram views, which have typical timing only, and are est
 The IR drop is measured at full-load power with the bumps fed as 16 um pads. Maps of the
 drop of each rail at each level, at 1.25 times full-load power, are in `doc/images`
 (`ir_pie_top_VSS.png` and the like).
+
+## Release 1.4
+
+Release 1.4 is commit 674114f. Its run (run record release_1_4) took 2 hours 47 minutes on
+this machine: 12 minutes for synthesis, the layouts of release 1.0, the partition's ECOs, the
+new top, the views and the hand-off, 40 for the partition's sign-off run, and 74 for the
+top's, with the project's layout checks beside it until 114 minutes after its start.
+
+Closed in this release:
+
+- A KEY_WRITE that an APB reset cut short while the core registers waited after a core reset
+  could write the cleared KEY_DATA into the entry, all zero in both copies. The core
+  registers now load KEY_DATA0 to KEY_DATA3 in the first cycle that their synchronized
+  request shows, within four core cycles of its rise and before an APB reset can clear them,
+  and a key write stores that copy (`eco/key_load.patch`, plan, section APB and the
+  core-domain handshake). The wait after a core reset and the stale rule of release 1.3 are
+  unchanged. The top, which the fix gives one more register, is laid out anew with the
+  settings of release 1.2 around release 1.3's partition, with the ports, pins, pin order
+  and outline of release 1.0 (frozen check).
+- The bench patch `eco/bench_key_reset.patch` adds 273 trials to the `apb_reset` run: a
+  4-cycle core reset, a KEY_WRITE set up from the reset's last cycles to 40 cycles after
+  it, and an APB reset swept in 0.5 ns steps over the 45 ns after the core reset at three
+  `pclk` phases, each trial probed on `u_rx0` and `u_tx0`. With release 1.3's core registers
+  the run fails in 60 trials with the entry cleared, as `make check-key-load-bad` (in `make
+  checks-bad`) shows, and it passes on the patched RTL.
+- The plan states when the core side loads KEY_DATA0 to KEY_DATA3 and what an APB reset
+  then leaves (section APB and the core-domain handshake). The interface's rule for a
+  KEY_WRITE cut short and the top's crossing declaration for KEY_DATA stand as written.
+- Hold across the partition boundary in flat timing is +21 ps, above release 1.1's +14 ps,
+  so its row has left `signoff/pending`. The new layout's clock tree arrives 49 ps earlier
+  than release 1.3's (514 ps mean at the slow corner); nothing else was changed for it.
+
+Open:
+
+- `pie_top` is not signed off: the mutation score at the top is 25 of 30 against 26, with
+  the same five survivors as in releases 1.0 to 1.3, and three attempts have missed it (run
+  record top_mutants_3). No stimulus of the bench reaches a survivor. The project's own
+  proofs (`make check-mutant-proofs`, about an hour at 5 proofs side by side, not in `make
+  checks`, last run on release 1.2's RTL, which the patches leave unchanged where the
+  survivors sit) show that #0 (with every register zero at power-up), #3 and #19 change no
+  output of the top, and six mutants that the bench catches fail the same proofs. #9 is
+  proved only on a condition on the context store's contents that no proof here shows, and
+  #8 stays undecided. The command's own proof, which would set such mutants aside, stopped
+  at a CPU limit of 20 s with an empty log at every patience tried (4, 12 and 30), but with
+  two survivors unproved the row in `signoff/pending` does not claim a fault of the command.
+- The top's margins stay below release 1.2's: setup +9.7 ps against +44.2 ps, and 49,761
+  placed cells against 48,119 and the target of 45,000 (goal open in `signoff/pending`),
+  5,620 of them hold cells against 3,929. Its tree has 1,127 leaf buffers at depths of 7 to
+  15, against release 1.2's 1,070 at 6 to 13 and release 1.3's 1,226 at 7 to 17, and the port
+  budgets, counted from the mean clock arrival with 5% derates on both clock paths, ask more
+  hold of the port paths. No attempt to recover it was made in this release.
+- Setup in shift mode stays lower than in release 1.1, with margin: +0.146 ns against
+  +0.212 ns, on the test bypass of `presetn` to the APB outputs (`signoff/pending`).
+- The new test has listed weaknesses (run record release_1_4): it finds the old fault only
+  at `pclk` phases of about 3.5 to 6.5 ns after `rst_n` rises, at 20 of the 91 APB reset
+  times of each phase; it sets up a write inside the core reset at one phase only, in the
+  reset's first cycle; and a mix in the entry's bits 127:80, which hold no key field and are
+  zero in both values, would not show. Those of release 1.3's tests stand: the sign-off
+  bench cannot see the response fault, which only the checker catches; the second reported
+  context sequence catches its old fault on 4 of 8 pipes; the context cases depend on
+  timing.
+- The BIST term of the ingress enable of release 1.1 clears a pipe's chain flag before
+  BIST; its loss shows at no port, so no test catches it (run record ingress_gate_eco).
+- Figures that rest on the typical-only SRAM views are estimates.
 
 ## Release 1.3
 
@@ -117,7 +181,7 @@ Closed in this release:
   bit, that CTRL writes and KEY_WRITE are refused during BIST, the values of a KEY_WRITE cut
   short by an APB reset, and the BIST procedure's first step.
 
-Open:
+Open, and carried into release 1.4 above where they remain:
 
 - `pie_top` is not signed off: the mutation score at the top is 25 of 30 against 26, with
   the same five survivors as in releases 1.0 to 1.2, and three attempts have missed it (run
@@ -280,8 +344,8 @@ global placement with checks for unconstrained endpoints, constraints that match
 illegal macros and unconnected supplies, proves that netlist equal to the RTL, synthesizes
 both tops (release 1.0's and the patched one), runs the early sign-off on the partition and
 on both tops, and holds the placed partition to the floorplan and scan targets. A trial on
-a clean checkout of cf63dc2 passed 15 of 15 steps in 29 minutes at three threads a level
-(`CI_THREADS=3`), beside the release 1.3 run at 8 threads. The two levels' function checks,
+a clean checkout of 674114f passed 15 of 15 steps in 34 minutes at three threads a level
+(`CI_THREADS=3`), beside the release 1.4 run at 8 threads. The two levels' function checks,
 side by side, take most of that time.
 
 `make signoff` builds the layouts of release 1.0 from the checkout, the partition's ECOs on
@@ -296,7 +360,8 @@ apart, the APB response check on the patched bench, the IR budget and the IR map
 checks that read only layouts run beside the top's sign-off run. It fails at the end if any
 of these failed. `make checks-bad` shows each of those checks failing on a bad input, the
 unit gate check on the release 1.0 netlists and the response check with release 1.0's core
-registers. `make checks CHECK_RELEASE=base` runs the checks on release 1.0's levels, and
+registers, and the bench's `apb_reset` run failing with release 1.3's core registers
+(`make check-key-load-bad`). `make checks CHECK_RELEASE=base` runs the checks on release 1.0's levels, and
 `make signoff-base` judges them with the base configurations. Other targets: `make
 synth-pipe`, `make synth-top`, `make synth-top-r12`, `make place-pipe`, `make route-pipe`,
 `make gds-pipe`, `make views`, `make place-top`, `make gds-top`, `make top-views`, `make
@@ -309,7 +374,7 @@ repeats exactly at the same count.
 
 ## Hand-off views
 
-`make handoff` writes the views of release 1.3, the ECO'd partition and the top laid out
+`make handoff` writes the views of release 1.4, the ECO'd partition and the top laid out
 around it, into `build/handoff/pie_top/` and `build/handoff/pie_pipe/`
 (`HANDOFF_RELEASE=base` gives those of release 1.0). The routed
 databases stay in `build/r12/pie_top/place/6_final.odb` and
