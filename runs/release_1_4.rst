@@ -206,3 +206,8 @@ Weaknesses of the new test
 - Phases of 0.3 and 7.2 ns, at which the fault also shows with the reset synchronizer, the
   APB side and the core registers connected alone and the phase counted from another
   reference, were not used. Counted from the rise of ``rst_n`` here, they give no fault.
+
+After the run, ``make -j 2 checks-bad`` on the same build (08:52 to 09:39) ended with exit
+status 0: each check failed on its bad input, among them the response check with release
+1.0's core registers (35 failures) and the ``apb_reset`` run with release 1.3's core
+registers (60 errors, the entry cleared in 60 of 273 trials).
